@@ -11,6 +11,7 @@ Conventions
   of its clock at which both valid and ready are high. Cycle numbers below count rising edges of ``core_clk``.
 * Every output is driven by a register next to its pin. Every input is registered next to its pin before any logic
   uses it.
+* An offered hit or payload beat is held unchanged until it is taken.
 * A byte address in the ring has 14 bits (16,384 bytes). Bits 13:5 give the beat (512 beats of 32 bytes) and bits 4:0
   the byte lane. Address arithmetic wraps modulo 16,384, and beat arithmetic modulo 512.
 * Byte lane ``i`` of a 256-bit word is bits ``8*i+7`` to ``8*i``.
@@ -274,7 +275,7 @@ Tracker and reports
 -------------------
 
 A span is locked in the ring from the cycle it enters the queue until its tag is freed. The block holds ``pay_ready``
-low while the write pointer is within 8 beats of the first beat of a locked span, so a locked span is never
+low while the first beat of a locked span lies less than 8 beats ahead of the write pointer, so a locked span is never
 overwritten. Hits between the port and the queue are protected by the age rule, since they are at most about 210
 beats old.
 
@@ -286,9 +287,10 @@ contain a range that an earlier span of the same entry already carried, one matc
 Throughput and latency
 ----------------------
 
-Hits and payload beats are taken one each per cycle, sustained, while the accepted hits need at most one ring read
-each on average after coalescing, and at most half a read per cycle from each bank. A span of ``n`` beats that starts
-on lane 0 needs ``n`` reads, otherwise ``n + 1``.
+Hits and payload beats are taken one each per cycle, sustained, while the accepted hits need at most one cycle of
+ring time each on average after coalescing. Ring time counts one cycle for each read and one more whenever a span
+starts on the bank where the previous span ended, and each bank serves at most half a read per cycle. A span of
+``n`` beats that starts on lane 0 needs ``n`` reads, otherwise ``n + 1``.
 
 A hit is uncontended when it is not dropped, no other hit was accepted in the 32 cycles before it, every earlier
 accepted hit has been dispatched or dropped, no dispatch beat is on ``dsp_*`` in the cycle it is accepted, its group is

@@ -1,0 +1,43 @@
+# Oban-RCD: RTL, bench, flow and sign-off of the block.
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/oban_rcd.toml
+CI_OUT := build/ci
+JOBS ?= 8
+
+.PHONY: all test bench mutants early release-check unit xprop model signoff clean
+all: place
+
+include flow/flow.mk
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/mutants
+
+unit:
+	tests/unit/run.sh build/unit
+
+xprop:
+	tests/xprop/run.sh build/xprop
+
+model:
+	model/run.sh build/model
+
+# LAYOUT CHECKS
+early: $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/early
+
+release-check: $(FLOW_RESULTS)/1_synth.odb
+	scripts/check_release.sh $(FLOW_PLATFORM) $(FLOW_RESULTS)/1_2_yosys.v
+
+# CI
+# The landing suite: function with mutants, the flow through global placement with its checks, the early
+# constraint check on the placed database and the release check.
+test:
+	scripts/run_tests.sh
+
+clean:
+	rm -rf build/*

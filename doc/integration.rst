@@ -1,0 +1,204 @@
+Oban-RCD integration notes
+==========================
+
+Oban-RCD (``oban_rcd``) is one flat hard block in each of the four match clusters, with the prefilter to its west
+and the eight confirmation engines to its east. It runs on ``core_clk`` (900 MHz) and serves an AHB-Lite port on
+``fab_clk`` (500 MHz). These notes give what chip integration needs to place it and connect it. The behaviour at the
+ports is in "Oban-RCD interface", and the plan and its margins in "Oban-RCD specification".
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout and the installed tools, starting at the routed database. The
+figures are entered when the first full sign-off run gives them, from its report and the run table in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - view
+     - contents
+     - figures
+   * - GDS
+     - the routed block, in which ``fakeregfile_128x64`` and ``fakeram7_256x256`` are empty references, because the
+       kit has no layout of them, and the memory release fills them at chip assembly
+     - die size: to be measured
+   * - abstract LEF
+     - outline, signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on M8 and M9, obstructions on M1 to
+       M7 over the whole block
+     - 838 signal pins, size: to be measured
+   * - Liberty
+     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner, written from the routed database with
+       extracted parasitics, one corner per session, from an SDC without the clock port's driving cell
+     - clock insertion delay, port arcs: to be measured
+   * - netlist
+     - final Verilog netlist with the scan chains stitched
+     - cells: to be measured
+   * - SPEF
+     - parasitics extracted by the sign-off run at each corner
+     - none
+   * - SDC
+     - the block's constraints for the ``func`` and ``shift`` modes, with the port budgets below
+     - none
+
+Every port arc of the timing model starts or ends at a port register, so no arc rests on the macros' typical-only
+views.
+
+Port budgets
+------------
+
+Every port has a register next to its pin. The budgets count from the mean arrival of the block's clock at its port
+registers, which the clock tree balances on each edge. An input must arrive at the pin within its budget after the
+clock edge and must not change before the edge (minimum delay 0). An output is valid at the pin by the period less
+its budget, and the neighbour has the budget for its wire and setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 12 36
+
+   * - ports
+     - edge
+     - clock
+     - budget
+     - meaning
+   * - ``hit_valid``, ``hit_data``, ``pay_valid``, ``pay_data``
+     - west
+     - ``core_clk``
+     - 450 ps
+     - prefilter's data at the pin by 450 ps
+   * - ``hit_ready``, ``pay_ready``
+     - west
+     - ``core_clk``
+     - 450 ps
+     - valid at the pin by 661 ps
+   * - ``dsp_*``
+     - east
+     - ``core_clk``
+     - 550 ps
+     - valid at the pin by 561 ps
+   * - ``crd_return``, ``vrd_*``
+     - east
+     - ``core_clk``
+     - 550 ps
+     - engines' data at the pin by 550 ps
+   * - ``rpt_valid``, ``rpt_data``
+     - east
+     - ``core_clk``
+     - 600 ps
+     - valid at the pin by 511 ps
+   * - ``rpt_ready``
+     - east
+     - ``core_clk``
+     - 600 ps
+     - at the pin by 600 ps
+   * - ``ahb_*``
+     - north
+     - ``fab_clk``
+     - 900 ps
+     - inputs at the pin by 900 ps, outputs valid by 1,100 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - north
+     - both
+     - 4.0 ns
+     - in and out in ``shift`` (10 ns period), 550 ps in ``func``
+
+Drivers are taken as BUFx4_ASAP7_75t_L and loads as 5 fF. A neighbour that drives a pin harder or loads it more must
+say so, because the block was timed with these. The reset inputs are bounded as crossings and have no budget.
+
+Clocks and resets
+-----------------
+
+Both clocks enter at the middle of the north edge. They are asynchronous to each other and need no phase relation.
+No port is on a divided clock. The clock insertion delay to the port registers is in the Liberty model, and the
+cluster's clock tree should reach the prefilter's and engines' port registers at the same time, because the budgets
+above count from that arrival.
+
+``core_rst_n`` is the cluster's core reset. The prefilter, the engines and this block's core domain must be reset
+together, because the engines and the prefilter hold spans, credits, tags and ring offsets that are only valid with
+this block's state. After the reset the engines hold their credit count at the value of ``ENGINE_CREDIT`` (4), with
+no span and no verdict owed. ``fab_rst_n`` resets the AHB-Lite side alone and may be asserted on its own at any time.
+
+Both resets are active low, asserted asynchronously and released inside the block after two edges of their clock.
+A reset must be held low for at least one period of its clock, and the clock must run when the reset is released. In
+``test_mode`` the resets pass straight through, so the tester controls them directly.
+
+Interface rules
+---------------
+
+The block relies on its neighbours for the rules below. A broken rule is not always detected, so the neighbours must
+keep every one.
+
+Prefilter:
+
+* The n-th payload beat after the core reset is ring beat n mod 512, and a hit's offset is a byte address in that
+  ring.
+* A hit is offered no earlier than the cycle in which the beat that holds its last byte is taken.
+* A hit's first byte is at most 192 beats (6 KB) old when the hit is first offered. A hit that waits then stays
+  legal, because the block holds payload for it.
+* An offered hit or beat is held unchanged until it is taken.
+* Every hit of one rule carries the same rule group.
+
+Engines:
+
+* An engine takes every ``dsp_*`` beat addressed to it, one per cycle, with no back-pressure. Each credit stands for
+  room for one whole span of up to 256 bytes (8 beats).
+* A credit is returned on ``crd_return`` only after the span's last beat, at the earliest in the next cycle.
+* An engine returns one verdict for each span, on its tag, at the earliest in the cycle after the span's last beat.
+
+Report sink:
+
+* It may hold ``rpt_ready`` low as long as it needs, but a held report keeps its tag and ring lock, and payload stops
+  once the locks reach the write pointer.
+* A match can be reported more than once, because a merged span can contain a range already reported.
+
+AHB-Lite master:
+
+* Only word accesses at word-aligned register addresses are served. Any other access ends with ERROR.
+* ``ahb_htrans`` is IDLE while ``fab_rst_n`` is low, as AHB-Lite requires of a master in reset.
+* An access during a core reset ends with ERROR and has no effect.
+
+IR drop
+-------
+
+The block's limit is a static drop of 3% per rail, 21 mV at the 0.7 V of the typical corner at which sign-off checks
+it. It is measured from feed points on the block's M9 supply pins at a 40 um pitch, which stand for the cluster grid.
+The drops of the levels add. The cluster grid's drop from its own feeds to our M9 pins, and the chip's above it,
+come on top of our 3%. The levels above must therefore hold their own drops within what remains of the chip's budget
+after our 3%, and must connect our M9 pins at a 40 um pitch or finer. The block's power, from its workload run at
+900 MHz, is to be measured. Of it, the macros account for up to 79 mW with every macro clock running, an estimate
+from typical-only views.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - west
+     - ``hit_*``, ``pay_*``
+     - M4, M6
+     - 324
+   * - east
+     - ``dsp_*``, ``crd_return``, ``vrd_*``, ``rpt_*``
+     - M4, M6
+     - 390
+   * - north
+     - ``ahb_*`` above the east end, clocks, resets and scan in the middle
+     - M5, M7
+     - 124
+
+Signals use M1 to M7, so the level above routes no signal over the block. The supply pins ``VDD`` and ``VSS`` lie on
+the M8 and M9 mesh, where the cluster grid connects.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location in the layout. Chains 0 to 14 are on ``core_clk`` and balanced,
+and chain 15 is on ``fab_clk``, so no chain changes clock. Shift runs both clocks at 100 MHz with ``scan_en`` and
+``test_mode`` high, and every scan port has 4.0 ns of the 10 ns period. In functional operation ``scan_en`` and
+``test_mode`` must be held low. The chain lengths are to be measured from the stitched netlist.
