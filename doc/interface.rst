@@ -9,8 +9,8 @@ Conventions
 
 * Every interface but AHB-Lite is on ``core_clk``. A transfer on a valid/ready port takes place at a rising edge
   of its clock at which both valid and ready are high. Cycle numbers below count rising edges of ``core_clk``.
-* Every output is driven by a register next to its pin. Every input is registered next to its pin before any logic
-  uses it.
+* Every output is driven by a register next to its pin. Every input is registered next to its pin, and a valid or
+  ready input meets at most one gate on its way to the port register's load.
 * An offered hit or payload beat is held unchanged until it is taken.
 * A byte address in the ring has 14 bits (16,384 bytes). Bits 13:5 give the beat (512 beats of 32 bytes) and bits 4:0
   the byte lane. Address arithmetic wraps modulo 16,384, and beat arithmetic modulo 512.
@@ -436,13 +436,15 @@ A core reset alone:
   falls until the core domain has left reset, and ignores verdicts and credit returns meanwhile;
 * clears the window, the queue, the tracker, the group and engine counts and every register to its reset value, and
   restarts the write pointer at beat 0 and the epoch at 0;
-* ends every AHB access that needs the core domain with ERROR while it lasts.
+* ends every AHB access that needs the core domain with ERROR while it lasts, and for a few cycles of each clock
+  after it ends. An access that a core reset cuts ends either with ERROR and no effect, or with OKAY and its
+  effect.
 
 ``core_rst_n`` is the cluster's core reset. The prefilter, the engines and this block's core domain are reset together,
 because the engines and the prefilter hold spans, credits and ring offsets that are only valid with this block's state.
 
 A fabric reset alone resets the AHB-Lite slave and its side of the bridge. ``ahb_hreadyout`` is high and
-``ahb_hresp`` low while ``fab_rst_n`` is low. An access that the core side has already taken completes there
+``ahb_hresp`` low from the first ``fab_clk`` edge after ``fab_rst_n`` falls until it rises. An access that the core side has already taken completes there
 intact, and its response is dropped. An access in the first cycle after ``fab_rst_n`` rises is taken and served.
 After a reset of either side, the bridge starts a new access only when it sees the other side idle, so a reset of one
 side never leaves the handshake out of step.

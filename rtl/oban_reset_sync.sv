@@ -1,0 +1,26 @@
+// Reset synchronizer that asserts at once and releases on the second edge of clk.
+module oban_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic u_sync_stage1;
+  logic u_sync_stage2;
+
+  // The only asynchronous reset of the design. Yosys maps these two flops to DFFASRHQNx1 with SETN tied high.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      u_sync_stage1 <= 1'b0;
+      u_sync_stage2 <= 1'b0;
+    end else begin
+      u_sync_stage1 <= 1'b1;
+      u_sync_stage2 <= u_sync_stage1;
+    end
+  end
+
+  // TEST BYPASS
+  assign rst_out_n = test_mode ? rst_in_n : u_sync_stage2;
+
+endmodule
