@@ -236,7 +236,7 @@ refreshed in one epoch stays live through the next epoch and is cleared at the t
 Dispatch queue
 --------------
 
-A span of the window enters the dispatch queue (24 entries). If the queue holds a span of the same flow and rule that
+A span of the window enters the dispatch queue (16 entries). If the queue holds a span of the same flow and rule that
 has not been picked and that the new span overlaps or abuts (the same test as above), and the union is at most 256
 bytes, the queued span is widened to the union and the new span takes no entry. ``SPANS_WIDENED`` counts this. The
 oldest such queued span is widened. Otherwise the span takes a queue entry and a tracker tag.

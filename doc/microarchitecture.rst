@@ -9,7 +9,7 @@ Conventions
 
 * Every core-domain unit has ``clk`` (``core_clk``), ``rst_n`` (the core reset after ``oban_reset_sync``, active low,
   used as a synchronous reset) and ``scan_en`` (for its clock gates).
-* Sizes are in ``rtl/oban_pkg.sv``: ``QUEUE_DEPTH`` (24, the sizing parameter), ``TAGS`` (32), ``ENGINES`` (8),
+* Sizes are in ``rtl/oban_pkg.sv``: ``QUEUE_DEPTH`` (16, the sizing parameter), ``TAGS`` (32), ``ENGINES`` (8),
   ``GROUPS`` (64), ``RING_BEATS`` (512), ``EPOCH_BEATS`` (128), ``AGE_LIMIT`` (192), ``AGE_DROP`` (196),
   ``LOCK_MARGIN`` (8).
 * A descriptor is ``{flow[19:0], rule[15:0], group[5:0], offset[13:0], length[7:0]}``, 64 bits, as on the hit port.

@@ -7,7 +7,7 @@ candidate hits and the payload they point into. We coalesce the hits in a small 
 return out of order, and a matched verdict becomes a 64-bit report. A 32-bit AHB-Lite port on the fabric clock sets
 limits and enables and reads counters.
 
-The block is one flat level, ``oban_rcd``, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C), with about 50,000 cells and ten
+The block is one flat level, ``oban_rcd``, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C), with about 75,000 cells and ten
 SRAM macros. The memory release has no 256x64 SRAM, so the window is built from two-port 128x64 register files and
 the ring from 256x256 single-port macros. What is seen at the ports and registers, and every rule that a testbench
 needs, is in "Oban-RCD interface". The units and their signals are in "Oban-RCD microarchitecture". This note gives
@@ -47,7 +47,8 @@ Targets
    * - static IR drop
      - 3% per rail
    * - size
-     - about 50,000 cells, set by the dispatch queue depth (planned 24, accepted 16 to 32)
+     - about 75,000 cells, measured at the first synthesis with the dispatch queue depth at 16 (the requirements
+       estimated 50,000; depth accepted 16 to 32)
    * - release checks
      - no 256x64 reference in any flow input or netlist, and the 12-cycle bound seen by the testbench on every
        uncontended hit
@@ -78,7 +79,7 @@ no kit cell. The cell estimates below include the fixes of the design review and
      - 13,000
    * - scheduler
      - ``oban_scheduler``
-     - dispatch queue of 24 entries in flops, each with a flow, rule and range compare, group outstanding counts,
+     - dispatch queue of 16 entries (``QUEUE_DEPTH``) in flops, each with a flow, rule and range compare, group outstanding counts,
        engine credits, pick
      - 15,000
    * - tracker
@@ -335,7 +336,7 @@ macro write, so the lag of the write path only adds margin. Widening moves a loc
 8 beats, to an age of about 210, which the stop reaches only after some 290 more beats.
 
 A hit is taken only when a queue entry and a tag are reserved for it and for every hit ahead of it in the pipeline.
-The intake keeps two token counts, starting at 24 (``QUEUE_DEPTH``) and 32 (``TAGS``), and an accepted hit takes one
+The intake keeps two token counts, starting at 16 (``QUEUE_DEPTH``) and 32 (``TAGS``), and an accepted hit takes one
 of each. They return as follows.
 
 .. list-table::
@@ -367,7 +368,7 @@ of each. They return as follows.
      - no
      - yes
 
-At every cycle the queue tokens, the hits in flight and the queue entries in use add up to 24, and the tag tokens,
+At every cycle the queue tokens, the hits in flight and the queue entries in use add up to ``QUEUE_DEPTH``, and the tag tokens,
 the hits in flight and the tags in use add up to 32. A span that reaches the queue therefore always finds an entry
 and a tag. ``hit_ready`` is registered, so it is high only when both counts stay above 0 after the hit that may be
 taken in the current cycle.
@@ -607,12 +608,13 @@ Outline
 
 The core is sized so that the synthesized cell area plus the macro area is 52% of it. The macro area is
 8 x 8.36 x 33.6 + 2 x 33.25 x 84.0 = 2,247 + 5,586 = 7,833 um2. With the planned estimate of 6,500 um2 of cells, the
-core is (6,500 + 7,833) / 0.52 = 27,563 um2, and a core twice as wide as tall is 235 um by 117 um. Each 1,000 um2 of
-cells adds 1,923 um2 of core, about 8 um of width and 4 um of height.
+core would have been (6,500 + 7,833) / 0.52 = 27,563 um2, or 235 um by 117 um. The first synthesis measured
+9,515 um2 of cells at a queue depth of 16, so the core is (9,515 + 7,833) / 0.52 = 33,362 um2, and a core twice as
+wide as tall is about 258 um by 129 um. The flow rounds it to whole rows and tracks and freezes it with the RTL.
 
-The height holds the window's two regfile rows and the band between them (2 x 33.6 + 50 = 117 um) and the ring
-macros with their strips (84 + 2 x 16 = 116 um). The zone widths add up to the width (15 + 65 + 95 + 60 = 235 um).
-A smaller cell area would narrow the band and the strips first.
+The height holds the window's two regfile rows and the band between them (2 x 33.6 + 62 = 129 um) and the ring
+macros with their strips (84 + 2 x 22 = 128 um). The zone widths add up to the width (15 + 65 + 95 + 83 = 258 um),
+so the east zone, which holds the queue, the tracker and the east port registers, gains most.
 
 .. list-table::
    :header-rows: 1
@@ -623,16 +625,19 @@ A smaller cell area would narrow the band and the strips first.
      - measured at the first synthesis
    * - synthesized cells (``QUEUE_DEPTH`` 24)
      - about 50,000
-     - **to be entered**
-   * - cell area
+     - 84,988
+   * - synthesized cells (``QUEUE_DEPTH`` 16)
+     -
+     - 75,252
+   * - cell area (``QUEUE_DEPTH`` 16)
      - 6,500 um2
-     - **to be entered**
+     - 9,515 um2
    * - core
      - 235 x 117 um
-     - **to be entered**, then frozen with the RTL
+     - about 258 x 129 um, frozen with the RTL
    * - ``QUEUE_DEPTH`` chosen
      - 24
-     - **to be entered**
+     - 16
 
 Timing
 ~~~~~~
@@ -684,8 +689,10 @@ Size
 ~~~~
 
 The dispatch queue depth is the sizing parameter, because every entry carries its own flow, rule and range compare.
-It is planned at 24 and accepted from 16 to 32. The synthesized count is measured at the first synthesis, and the
-depth is then set within that range to come nearest 50,000 cells.
+It was planned at 24 and is accepted from 16 to 32. Each entry costs about 1,220 cells. At 24 the first synthesis
+gave 84,988 cells, so we set the depth to 16, the nearest to the requirements' estimate of 50,000, which gives
+75,252. The planned size is therefore corrected to 75,000 cells. The estimate left out the 12,000 flip-flops of the
+window state, queue, tracker and ring path, and the buffers of a 900 MHz mapping. Run record R01 has the figures.
 
 Protocol models
 ---------------

@@ -2,7 +2,7 @@
 package oban_pkg;
 
   // SIZES
-  localparam int QUEUE_DEPTH = 24;      // sizing parameter, 16 to 32
+  localparam int QUEUE_DEPTH = 16;      // sizing parameter, 16 to 32
   localparam int TAGS        = 32;
   localparam int TAG_BITS    = 5;
   localparam int ENGINES     = 8;
