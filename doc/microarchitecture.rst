@@ -22,7 +22,7 @@ Top level
 
 ``oban_rcd`` instantiates ``u_core_rst_sync`` and ``u_fab_rst_sync`` (``oban_reset_sync``), ``u_intake``,
 ``u_window``, ``u_scheduler``, ``u_tracker``, ``u_replay``, ``u_aligner``, ``u_ahb``, ``u_bridge`` and ``u_csr``, and
-ties ``scan_out`` to 0. It has no other logic.
+ties ``scan_out`` to 0. Its only logic is the sum of the tracker's and the scheduler's tag returns.
 
 Intake (``oban_intake``, west)
 ------------------------------

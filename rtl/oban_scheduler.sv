@@ -47,6 +47,7 @@ module oban_scheduler
 );
 
   localparam int DEPTH     = QUEUE_DEPTH;
+  localparam int INDEX_BITS = (DEPTH > 16) ? 5 : 4;         // depth is 16 to 32
   localparam int KEY_BITS  = 64 - OFFSET_MSB - 1;           // flow, rule, group
   localparam int SPAN_BITS = OFFSET_MSB + 1;                // offset, length
   localparam int WORD_BITS = KEY_BITS + SPAN_BITS + TAG_BITS;
@@ -101,7 +102,7 @@ module oban_scheduler
   logic [2:0]        refresh_status;
   logic              refresh_v;
   logic [5:0]        refresh_group;
-  logic [4:0]        refresh_index;
+  logic [INDEX_BITS-1:0] refresh_index;
 
   // GRANT REGISTERS
   logic                grant_clk;
@@ -161,10 +162,10 @@ module oban_scheduler
   assign refresh_status = group_status[refresh_group];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || refresh_index == 5'(DEPTH - 1)) begin
-      refresh_index <= 5'd0;
+    if (!rst_n || refresh_index == INDEX_BITS'(DEPTH - 1)) begin
+      refresh_index <= '0;
     end else begin
-      refresh_index <= refresh_index + 5'd1;
+      refresh_index <= refresh_index + 1'b1;
     end
   end
 
