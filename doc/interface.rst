@@ -242,13 +242,15 @@ bytes, the queued span is widened to the union and the new span takes no entry. 
 oldest such queued span is widened. Otherwise the span takes a queue entry and a tracker tag.
 
 While a group's limit is 0, its queued spans are removed from the queue and their tags freed, and its spans that reach
-the queue are dropped. ``SPANS_FLUSHED`` counts every such span.
+the queue are dropped. ``SPANS_FLUSHED`` counts every such span. A new limit reaches the spans already queued within
+``QUEUE_DEPTH`` cycles of the write, and the spans that reach the queue at once.
 
 Each cycle the scheduler picks at most one span: the oldest queued span whose group has fewer outstanding spans than
 its limit, given to the next engine in round-robin order (after the engine picked last) that is enabled and holds a
 credit. A span is outstanding from its pick until its verdict arrives. A pick in one cycle counts against its group and
 engine in the next cycle, and a credit returned on ``crd_return`` in one cycle counts for the next cycle's pick. A
-group limit above 32 acts as 32.
+group limit above 32 acts as 32. Because ``hit_ready`` is registered, the block keeps one queue entry and one tag in
+reserve while it may take a hit, so at most ``QUEUE_DEPTH - 1`` spans can be queued and 31 tags be in use.
 
 Dispatch port
 -------------
