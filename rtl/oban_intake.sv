@@ -34,8 +34,7 @@ module oban_intake
   output logic         ev_age_error
 );
 
-  localparam int TOKEN_BITS = $clog2(TAGS + 1);
-  localparam int EPOCH_BITS = $clog2(EPOCH_BEATS);
+  localparam int TOKEN_BITS = 6;   // holds TAGS and QUEUE_DEPTH
 
   // PORT REGISTERS
   logic         hit_valid_q;
@@ -190,7 +189,7 @@ module oban_intake
     if (!rst_n) begin
       epoch_tick_q <= 1'b0;
     end else begin
-      epoch_tick_q <= pay_v & (beat_count[EPOCH_BITS-1:0] == EPOCH_BITS'(EPOCH_BEATS - 1));
+      epoch_tick_q <= pay_v & ((beat_count % 9'(EPOCH_BEATS)) == 9'(EPOCH_BEATS - 1));
     end
   end
 

@@ -345,6 +345,7 @@ module oban_window
     logic [7:0]  word_length;
     logic [11:0] word_start_flags;
     logic [10:0] word_last_flags;
+    logic        word_key;
     logic        from_b;
     logic        from_a;
 
@@ -356,8 +357,9 @@ module oban_window
     assign word_last_flags  = last_side(stage2_last[10:0] - word_start[10:0] - {3'd0, word_length},
                                         word_start[10:0] + {3'd0, word_length} - hit2_start[10:0]);
 
-    assign from_b = bypass1_v & stage2_b_set & bypass1_way[w];
-    assign from_a = bypass2_v & stage2_a_set & bypass2_way[w];
+    assign word_key = {word[57:46], word[37:22]} == hit2_key;
+    assign from_b   = bypass1_v & stage2_b_set & bypass1_way[w];
+    assign from_a   = bypass2_v & stage2_a_set & bypass2_way[w];
 
     always_comb begin
       if (from_b) begin
@@ -373,7 +375,7 @@ module oban_window
         way_entry_start2[w] = bypass2_start;
         way_entry_last2[w]  = bypass2_last;
       end else begin
-        way_key2[w]         = {word[57:46], word[37:22]} == hit2_key;
+        way_key2[w]         = word_key;
         way_start_flags2[w] = word_start_flags;
         way_last_flags2[w]  = word_last_flags;
         way_entry_start2[w] = word_start;
@@ -414,21 +416,21 @@ module oban_window
   end
 
   always_ff @(posedge stage3_gclk) begin
-    stage3_desc   <= stage2_desc;
-    stage3_set    <= stage2_set;
-    stage3_last   <= stage2_last;
-    stage3_c_key  <= stage2_c_key;
-    stage3_c_set  <= stage2_c_set;
-    c_start_flags <= c_start_flags2;
-    c_last_flags  <= c_last_flags2;
+    stage3_desc     <= stage2_desc;
+    stage3_set      <= stage2_set;
+    stage3_last     <= stage2_last;
+    stage3_c_key    <= stage2_c_key;
+    stage3_c_set    <= stage2_c_set;
+    c_start_flags   <= c_start_flags2;
+    c_last_flags    <= c_last_flags2;
     pre_key         <= way_key2;
     pre_start_flags <= way_start_flags2;
     pre_last_flags  <= way_last_flags2;
     pre_start       <= way_entry_start2;
     pre_last        <= way_entry_last2;
-    pre_live  <= surviving(state2_live, state2_stamp, epoch_tick, win_clear, epoch_q);
-    pre_stamp <= state2_stamp;
-    pre_order <= state2_order;
+    pre_live        <= surviving(state2_live, state2_stamp, epoch_tick, win_clear, epoch_q);
+    pre_stamp       <= state2_stamp;
+    pre_order       <= state2_order;
   end
 
   // CYCLE 3: BYPASS OF THE HIT ONE AHEAD, DECISION, UNION

@@ -1,0 +1,23 @@
+# Usage: IMAGE_ODB=placed.odb IMAGE_PNG=out.png openroad -exit flow/image.tcl
+# The placed layout with the cells of each unit highlighted, and wiring hidden.
+if {![gui::enabled]} {
+  read_db $::env(IMAGE_ODB)
+  gui::show "source [info script]" false
+} else {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # UNITS
+  set group 0
+  foreach unit {u_intake u_window u_scheduler u_tracker u_replay u_aligner {u_ahb u_bridge u_csr}} {
+    foreach name $unit {
+      catch {select -type Inst -name "$name.*" -highlight $group}
+    }
+    incr group
+  }
+  save_image -resolution 0.25 $::env(IMAGE_PNG)
+}
