@@ -1,5 +1,4 @@
 # Usage: IMAGE_ODB=placed.odb IMAGE_PNG=out.png openroad -exit flow/image.tcl
-# The placed layout with the cells of each unit highlighted, and wiring hidden.
 if {![gui::enabled]} {
   read_db $::env(IMAGE_ODB)
   gui::show "source [info script]" false

@@ -1,6 +1,3 @@
-# Pins by interface. West and east pins alternate between M4 and M6, north pins between M5 and M7, in the order
-# listed, spread evenly over their stretch of the edge.
-
 proc bus {name width {low 0}} {
   set bits {}
   for {set bit [expr {$width - 1}]} {$bit >= $low} {incr bit -1} {
@@ -9,6 +6,7 @@ proc bus {name width {low 0}} {
   return $bits
 }
 
+# Pins go in the order listed, spread evenly over their stretch of the edge, alternating between the given layers.
 proc place_edge_pins {edge names from to layers} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

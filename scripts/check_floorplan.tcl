@@ -1,6 +1,5 @@
 # Usage: CHECK_ODB=placed.odb CHECK_CONFIG=flow/config.mk CHECK_SYNTH_STAT=synth_stat.txt
 #        CHECK_CHAINS=scan_chains.txt openroad -exit check_floorplan.tcl
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
 
 set failures {}
 proc fail {message} {

@@ -1,5 +1,4 @@
 # Usage: CHECK_ODB=placed.odb CHECK_SDC=mode.sdc CHECK_MODE=func|shift PLATFORM_DIR=... openroad -exit check_placed.tcl
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 
 set failures {}
 proc fail {message} {

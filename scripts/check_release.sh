@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Usage: scripts/check_release.sh PLATFORM_DIR NETLIST_OR_DATABASE...
-# Fails if the removed 256x64 SRAM abstract is named anywhere in the flow's inputs or in a netlist.
 set -uo pipefail
 
 abstract=fakeram_256x64

@@ -1,6 +1,3 @@
-# Chains 0 to 14 take the core_clk flops in 15 strips of equal count from west to east, and chain 15 takes the
-# fab_clk flops. Each chain runs down one half of its strip and back up the other, so that both of its ends are
-# near the scan pins on the north edge. SDFH has only QN, so every stage inverts.
 source [file join $::env(OBAN_ROOT) scripts scan_clock.tcl]
 
 set core_chains 15
@@ -25,6 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
+# Chains 0 to 14 take the core_clk flops in 15 strips of equal count from west to east, and chain 15 takes the
+# fab_clk flops. Each chain runs down one half of its strip and back up the other, so that both of its ends are
+# near the scan pins on the north edge.
 proc down_and_up {flops} {
   set flops [lsort -real -index 0 $flops]
   set half [expr {[llength $flops] / 2}]
@@ -77,7 +77,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [end_away_from_first_stage [down_and_up $domain(fab_clk)] $first_stages]
 
 # CONNECTIONS
-# scan_in may drive an input buffer from port buffering, and scan_out is tied low behind buffers until now.
+# SDFH has only QN, so every stage inverts. scan_in may drive an input buffer from port buffering, and scan_out is tied low behind buffers until now.
 proc chain_input_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]

@@ -1,7 +1,3 @@
-# Every DFFHQN becomes the SDFH of the same drive and Vt, with SE on scan_en and SI left for the stitch after global
-# placement. Both have only QN, so the data path keeps its polarity. The reset synchronizers' flops have an
-# asynchronous reset, which no scan flop has, and stay as they are.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -10,6 +6,10 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 920 "scan_en drives nothing, so the scan flops would have no enable"
 }
 
+# SWAP
+# Each DFFHQN becomes the SDFH of its drive and Vt, and SI waits for the stitch after global placement. Both have
+# only QN, so the data path keeps its polarity. The reset synchronizers' flops have an asynchronous reset, which no
+# scan flop has, and stay as they are.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

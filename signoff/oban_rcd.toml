@@ -21,3 +21,9 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
