@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Timing is core_clk at the slow corner; hold is the worst hold slack.
+Runs that stopped before a stage leave its columns empty. The record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R01 depth 24
+     - 611f587
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,742 cells
+     - r01_first_synthesis.rst
+   * - R01 depth 16
+     - 611f587 with depth 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,515 cells
+     - r01_first_synthesis.rst
+   * - R02
+     - c95b454
+     - detailed placement
+     - -2.8
+     - -7.9
+     - -14.9 (ideal clocks)
+     -
+     -
+     - 10,789 cells, core 34,437
+     - r02_first_placement.rst
