@@ -252,7 +252,6 @@ module oban_rcd_tb;
   int         limit_to [GROUPS];
   logic [7:0] enable_now = 8'hFF;
   logic [7:0] enable_before = 8'hFF;
-  int         enable_from = -1000;
   int         enable_to = -1000;
   bit         flush_possible = 1'b0;
 
@@ -324,7 +323,7 @@ module oban_rcd_tb;
   } entry_t;
   entry_t recent[$];
 
-  // HELPERS
+  // SHARED TASKS
   function automatic int max2(int a, int b);
     return a > b ? a : b;
   endfunction
@@ -472,7 +471,6 @@ module oban_rcd_tb;
     end
     enable_now = 8'hFF;
     enable_before = 8'hFF;
-    enable_from = -1000;
     enable_to = -1000;
     flush_possible = 1'b0;
     last_engine = -1;
@@ -1636,7 +1634,6 @@ module oban_rcd_tb;
     int to;
     enable_before = enable_now;
     enable_now = mask;
-    enable_from = cycle;
     enable_to = -1;
     reg_access(1'b1, REG_ENGINE_ENABLE, 32'(mask), unused, from, to);
     enable_to = to;
@@ -2022,38 +2019,40 @@ module oban_rcd_tb;
 
   // Four flows in every set, repeated after the next epoch tick, when every way must still hold them.
   // The payload runs at 15% during the hits and at full rate in between, so that both bursts of a chunk
-  // of 32 sets fall in consecutive epochs.
+  // of 64 sets fall in consecutive epochs, clear of the ticks.
   task automatic window_life();
-    longint first [32 * WAYS];
-    logic [19:0] flows [32 * WAYS];
+    longint first [64 * WAYS];
+    logic [19:0] flows [64 * WAYS];
     logic [15:0] rule;
     longint tick;
     int wrong;
     rule = rule_of(6, 602);
     wrong = 0;
-    for (int chunk = 0; chunk < SETS / 32; chunk++) begin
+    for (int chunk = 0; chunk < SETS / 64; chunk++) begin
       pay_pct = 100;
       while (w_abs % EPOCH_BEATS != 2)
         @(posedge core_clk);
+      calm_payload();
       pay_pct = 15;
       tick = w_abs - 2 + EPOCH_BEATS;
-      for (int i = 0; i < 32 * WAYS; i++) begin
+      for (int i = 0; i < 64 * WAYS; i++) begin
         while (hit_queue.size() > 0 || offering)
           @(posedge core_clk);
-        flows[i] = flow_in_set(chunk * 32 + i / WAYS, 2048 + chunk * 128 + i);
+        flows[i] = flow_in_set(chunk * 64 + i / WAYS, 2048 + chunk * 256 + i);
         first[i] = (w_abs - 2) * 32 + (i % 16);
         send_hit(flows[i], rule, first[i], 16);
       end
       pay_pct = 100;
-      wait_until_beat(tick + 4);
+      wait_until_beat(tick + 2);
+      calm_payload();
       pay_pct = 15;
-      for (int i = 0; i < 32 * WAYS; i++) begin
+      for (int i = 0; i < 64 * WAYS; i++) begin
         while (hit_queue.size() > 0 || offering)
           @(posedge core_clk);
         send_hit(flows[i], rule, first[i] + 2, 12);
       end
       wait_resolved();
-      for (int i = acc.size() - 32 * WAYS; i < acc.size(); i++)
+      for (int i = acc.size() - 64 * WAYS; i < acc.size(); i++)
         if (acc[i].kinds != OUT_REPEAT) begin
           if (wrong == 0)
             $display("life: repeat accepted at cycle %0d, %0d beats old, outcome %0d", acc[i].accepted, acc[i].age,
@@ -2524,6 +2523,8 @@ module oban_rcd_tb;
     logic [31:0] value;
     logic [19:0] flow;
     int last_sequence;
+    longint beats_from;
+    longint beats_to;
     engines_quick();
 
     // reset values, back to back
@@ -2671,6 +2672,21 @@ module oban_rcd_tb;
     pay_pct = 0;
     cycles(8);
     reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after three epochs");
+
+    // a counter write lands while the counter moves
+    pay_pct = 100;
+    cycles(20);
+    beats_from = w_abs;
+    reg_write(REG_PAYLOAD_BEATS, 32'h0010_0000);
+    beats_to = w_abs;
+    cycles(30);
+    pay_pct = 0;
+    cycles(8);
+    reg_read(REG_PAYLOAD_BEATS, value);
+    if (value < 32'h0010_0000 + 32'(w_abs - beats_to) || value > 32'h0010_0000 + 32'(w_abs - beats_from))
+      fail($sformatf("PAYLOAD_BEATS reads %08h after a write of 00100000 and %0d to %0d beats since", value,
+                     w_abs - beats_to, w_abs - beats_from));
+    reg_write(REG_PAYLOAD_BEATS, 32'(w_abs));
     hold_verdicts = 1'b1;
     hold_credits = 1'b1;
     for (int i = 0; i < 5; i++)
@@ -2704,6 +2720,8 @@ module oban_rcd_tb;
     logic [31:0] value;
     int id_read;
     int id_write;
+    int id_cut;
+    ahb_rsp_t cut;
     ahb_rsp_t r;
     int previous;
     verdict_delay_min = 20;
@@ -2734,13 +2752,15 @@ module oban_rcd_tb;
     if (value[5:0] == 0 || busy_tags() == 0)
       fail($sformatf("bench: STATUS %08h with %0d spans outstanding when the core reset starts", value, busy_tags()));
 
-    // reset alone, in mid-traffic
-    @(posedge core_clk);
+    // reset alone, in mid-traffic, with a write on its way to the core side
+    id_cut = ahb_submit(ahb_command(1'b1, REG_GROUP_LIMIT + 12'(4 * 61), 32'd7));
+    cycles(3);
     #0.3;
     reset_noise = 1'b1;
     core_rst_n = 1'b0;
     auto_hit_pct = 0;
     cycles(14);
+    ahb_collect(id_cut, cut);
     id_read = ahb_submit(ahb_command(1'b0, REG_ID, '0));
     id_write = ahb_submit(ahb_command(1'b1, REG_ENGINE_ENABLE, 32'h0));
     ahb_collect(id_read, r);
@@ -2770,6 +2790,13 @@ module oban_rcd_tb;
       fail("hit inside a range live previous core reset was not dispatched");
     reg_expect(REG_ENGINE_ENABLE, 32'h0000_00FF, "ENGINE_ENABLE after core reset");
     reg_expect(REG_GROUP_LIMIT + 12'(4 * 62), 32'd16, "GROUP_LIMIT[62] after core reset");
+    reg_read(REG_GROUP_LIMIT + 12'(4 * 61), value);
+    if (cut.aborted || (cut.error && value != 32'd16) || (!cut.error && value != 32'd16 && value != 32'd7))
+      fail($sformatf("write cut by core reset ended %s and left GROUP_LIMIT[61] at %0d",
+                     cut.error ? "ERROR" : "OKAY", value));
+    if (value != 32'd16)
+      reg_write(REG_GROUP_LIMIT + 12'(4 * 61), 32'd16);
+    $display("core reset: the cut write ended %s, GROUP_LIMIT[61] read %0d", cut.error ? "ERROR" : "OKAY", value);
     check_counters("after core reset");
 
     // traffic again
@@ -2789,7 +2816,12 @@ module oban_rcd_tb;
     logic [31:0] new_value;
     logic [31:0] value;
     ahb_rsp_t r;
+    ahb_rsp_t r_write;
     int id;
+    int cut_writes;
+    int kept_old;
+    cut_writes = 0;
+    kept_old = 0;
     engines_quick();
     fill_ring(64);
     auto_groups = '{34, 35};
@@ -2816,8 +2848,8 @@ module oban_rcd_tb;
       end else begin
         id = ahb_submit(ahb_command(1'b1, target, new_value));
         pulse_armed = 1'b1;
-        ahb_collect(id, r);
-        if (r.error)
+        ahb_collect(id, r_write);
+        if (r_write.error)
           fail("write interrupted by a fab reset ended ERROR");
       end
       ahb_collect(pulse_follow.id, r);
@@ -2827,6 +2859,10 @@ module oban_rcd_tb;
       if (k == 13)
         continue;
       reg_read(target, value);
+      if (r_write.aborted)
+        cut_writes++;
+      if (value === old_value[k % 2])
+        kept_old++;
       if (value !== old_value[k % 2] && value !== (k % 2 == 1 ? (new_value & 63) : new_value))
         fail($sformatf("register %03h reads %08h after a write cut by fab reset, neither old %08h nor new %08h",
                        target, value, old_value[k % 2], new_value));
@@ -2835,6 +2871,7 @@ module oban_rcd_tb;
         limit_now[63] = int'(value);
       cycles(20);
     end
+    $display("fab reset: 13 writes, %0d cut by the reset, %0d left the old value", cut_writes, kept_old);
     reg_write(REG_VERDICT_ERRORS, 32'h0);
     reg_write(REG_GROUP_LIMIT + 12'(4 * 63), 32'd16);
     limit_now[63] = 16;
