@@ -149,3 +149,57 @@ adopted in the specification and the interface.
      - The bound is stated per bank as well, at most half a read per cycle from each bank, and the workload run
        reports the reads of each bank.
      - ``+test=workload``
+
+Later findings
+--------------
+
+These came after the review, from the protocol models and from the specification's own arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - medium
+     - The per-bank bound of S5 is still not enough. Aligned one-read spans in the bank order 0, 0, 1, 1 meet it,
+       but a span that starts on the bank where the previous one ended loses a cycle, so the ring serves two reads
+       in three cycles and intake falls to about 67%.
+     - The bound counts ring time: one cycle a read plus one for each such restart, at most one cycle a hit.
+     - ``+test=workload`` (prints ``ring_time_per_hit``), replay unit bench (reads per cycle by pattern)
+   * - M1
+     - medium
+     - The window pipeline model: an epoch tick that clears only the live flops leaves a dead entry live in the
+       registered read data of the hit in flight, which then repeats or merges against it.
+     - Every copy of the live bits (read data, bypass registers, flops) is cleared by the tick as it is captured.
+     - window pipeline model, ``+test=window`` (tick against read data)
+   * - M2
+     - medium
+     - The window pipeline model: with the lap relation met with no beat to spare (an 8-beat ring at its sizes), a
+       merged, restamped entry is still live one lap later, and a fresh hit at the same offset is dropped.
+     - The specification keeps a margin: a live entry's first byte is at most about 464 beats old against 512.
+     - window pipeline model, ``+test=window`` (worst lap age)
+   * - M3
+     - medium
+     - The window pipeline model: a re-enable clear that misses the read data register or a bypass copy leaves a
+       flushed range live when the two limit writes are one cycle apart.
+     - The clear reaches every copy, and AHB accesses are many core cycles apart.
+     - window pipeline model, ``+test=reenable`` (back-to-back limit writes)
+   * - M4
+     - high
+     - The window pipeline model: when a widen lands on the queued span that is picked in the same cycle, the
+       widened bytes are never dispatched and a later repeat of them is dropped.
+     - The pick wins and the new span takes its own entry.
+     - window pipeline model, scheduler unit bench, ``+test=groups`` (widen against pick)
+
+Results
+-------
+
+The placed run R02 gives the window loop's check (R9): core_clk WNS at SS is -2.8 ps after detailed placement with
+ideal clocks, within 5% of the period. R10 and R11 are checked by the sign-off run after routing, which has not been
+made yet. The bench runs named above all pass, and both models pass (``make model``).
+
