@@ -697,31 +697,35 @@ window state, queue, tracker and ring path, and the buffers of a 900 MHz mapping
 Protocol models
 ---------------
 
-The replay ring's lock and release, and the window pipeline's read, bypass and write, are model-checked in Murphi
-before their RTL is written. ``make model`` runs both with Rumur outside CI, and each must finish within five minutes.
+The replay ring's lock and release, and the window pipeline's read, bypass and write, are model-checked in Murphi.
+``make model`` runs both with Rumur outside CI, and each finishes within five minutes. The ring model passed before
+the replay and tracker RTL was written. The window model was finished after the window RTL, whose writer worked
+from its draft, so its findings were checked against the RTL afterwards.
 
 The ring model treats the block as messages. It holds payload acceptance with its stop lag, the write path and
 the write buffer of both banks, the hit port with both age rules, hits in flight, the tokens, the queue with
 widening and flushing, the tag states, the pick against a group limit and engine credits, dispatch, verdicts and
 reports, and limit writes. It runs at the smallest size at which requests collide: an 8-beat ring of two banks,
-hits and spans of up to 2 beats, 2 queue entries, 2 tags and 2 engines with one credit each, ages 2 and 4 and a
-lock margin of 2. It checks that no locked beat, waiting hit or hit in flight is overwritten, that every dispatched
-beat holds the current lap, that spans leave whole and in pick order, that no engine gets more spans than credits,
-that verdicts come only for outstanding tags, that a legal hit is never too old when taken, that the write buffer
-never overflows, that the token, queue, outstanding and credit counts balance, and that every hit drains once
-traffic stops (a state that cannot drain is reported as a deadlock).
+hits and spans of up to 2 beats, 2 queue entries, 2 tags and 2 engines with one credit each. It checks that no
+locked beat, waiting hit or hit in flight is overwritten, that every dispatched beat holds the current lap, that
+spans leave whole and in pick order, that no engine gets more spans than credits, that verdicts come only for
+outstanding tags, that a legal hit is never too old when taken, that the write buffer never overflows, that the
+counts balance, and that every hit drains once traffic stops. It found no fault (16.0 million states, 100 s).
 
-The window model runs one set of two ways cycle by cycle: port register, macro read, registered read data, the
-three bypass registers, the decision, the macro write, the live, epoch and order flops, the epoch tick and a queue
-of two entries with its tokens. A reference table beside it takes one hit at a time. It runs with a 16-beat ring, a
-3-beat epoch, hits and unions of up to 3 beats, and two flows and rules. It checks that the pipeline and the
-reference agree on every hit's outcome and way, that a repeat is only ever of a range whose span reached the queue
-since the group was last enabled, and that no live entry outlives the lap bound. Its writer had to decide whether
-an epoch tick also clears the live bits held in the read data and bypass registers, and the model can be run
-either way.
+The window model runs one set of two ways cycle by cycle, with a 9-beat ring, a 2-beat epoch, hits of 1 and 2
+beats, one flow and rule pair and a queue of one entry, beside a reference table that takes one hit at a time. It
+passes (3.2 million states, 175 s). Its counterexamples fixed four rules, each now in this specification and in the
+bench:
 
-The results, what each model leaves out, and the tests made from any counterexample are entered here from the
-notes that go with the models once both have run.
+* The epoch tick clears every copy of the live bits as it is captured, the registered read data included.
+* The lap relation needs a margin. A live entry's first byte is at most about 464 beats old against 512.
+* The re-enable clear reaches every copy, and the two limit writes of a disable and re-enable are many core cycles
+  apart because each crosses the AHB bridge.
+* When a widen lands on the span picked in the same cycle, the pick wins and the new span takes its own entry.
+
+The window model leaves out a second flow and rule pair, more than one queue entry and more than one set, which ran
+past five minutes. Two pairs matter only through the equality compare, which the window unit bench covers.
+"model/NOTES.rst" lists the cuts, the runs and the broken copies that each check was seen to fail on.
 
 Verification
 ------------
