@@ -47,3 +47,13 @@ Runs that stopped before a stage leave its columns empty. The record of each run
      -
      - 10,789 cells, core 34,437
      - r02_first_placement.rst
+   * - R03
+     -
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - r03_own_checks.rst
