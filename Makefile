@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oban_rcd.toml
 CI_OUT := build/ci
 JOBS ?= 8
 
-.PHONY: all test bench mutants early release-check unit xprop model signoff clean
+.PHONY: all test bench mutants early release-check unit xprop model scan signoff clean
 all: place
 
 include flow/flow.mk
@@ -25,6 +25,9 @@ xprop:
 
 model:
 	model/run.sh build/model
+
+scan: $(FLOW_RESULTS)/3_place.odb
+	tests/scan/run.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/scan_chains.txt
 
 # LAYOUT CHECKS
 early: $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -57,3 +57,13 @@ Runs that stopped before a stage leave its columns empty. The record of each run
      -
      -
      - r03_own_checks.rst
+   * - R04
+     - c95b454
+     - scan shift simulation of the placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - r04_scan_shift.rst

@@ -39,16 +39,16 @@ from the RTL of commit c95b454 (unchanged since) and the runs named.
 - The top-level bench (twelve runs) passes on the RTL under `signoff run --only lock,design,bench,mutants`.
 - Both Murphi models pass (`make model`, outside CI).
 - Every unit bench passes (`make unit`), and the four-state reset run passes (`make xprop`).
+- The scan shift simulation flushes a pattern through all 16 chains of the placed netlist (`make scan`, run R04).
 - Constraints for `func` and `shift`; the flow through detailed placement; `signoff run --early` on the placed
   database passes lock, placement, constrained, exceptions and sdc in both modes.
 
 ### Open
 
-- Mutant survivors: the draw passes its bars (26 of 30, and at least 14 of 20 in control logic), but seven mutants
-  survive: three epoch and live bits of single window sets, the reset of `u_scheduler.queued_q`, the scheduler's
-  limit refresh index, one bit of the oldest-widen select, and `is_limit` stuck at 1 in `u_csr`. Each needs a
-  better test.
-- Clock tree, hold repair, routing, fill, GDS, the scan shift simulation, IR drop and the full `make signoff` run.
+- Mutant survivors: the draw passes its bars (26 of 30, and at least 14 of 20 in control logic) in CI, but five
+  mutants survive: two epoch-clear bits of single window sets, the scheduler's limit refresh index, one bit of the
+  oldest-widen select, and `is_limit` stuck at 1 in `u_csr`. Each needs a better test.
+- Clock tree, hold repair, routing, fill, GDS, IR drop and the full `make signoff` run.
 - Coverage in CI, which follows RTL freeze.
 - The locked limits give `cells = 100000`, which sign-off reads as the planned size; the requirements plan about
   50,000 and the specification now plans 75,000. `scripts/netlist_cells.py --planned 75000` stands in for the planned
@@ -69,6 +69,7 @@ Icarus Verilog, KLayout, and Rumur for the protocol models (`apt-get install rum
 | `make unit` | the unit benches |
 | `make xprop` | the four-state reset simulation in Icarus |
 | `make model` | both Murphi models (about five minutes) |
+| `make scan` | scan shift simulation through every chain of the placed netlist (about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and its checks |
 
