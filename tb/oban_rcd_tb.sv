@@ -2067,6 +2067,246 @@ module oban_rcd_tb;
     check_counters("window life over a tick");
   endtask
 
+  // Exact copies of a range offered across the tick that kills its entry. The tick's edge is open by a
+  // few cycles, so each copy may repeat the old entry, miss, or repeat the entry of the copy that missed.
+  task automatic window_tick_copies(int shift);
+    logic [19:0] flow;
+    logic [15:0] rule;
+    logic [31:0] repeated_before, repeated_after, widened_before, widened_after;
+    longint first_byte;
+    longint tick;
+    int first;
+    int spans;
+    int relative;
+    rule = rule_of(46, 1);
+    flow = fresh_flow();
+    reg_read(REG_HITS_REPEATED, repeated_before);
+    reg_read(REG_SPANS_WIDENED, widened_before);
+    pay_pct = 100;
+    while (w_abs % EPOCH_BEATS != 122)
+      @(posedge core_clk);
+    first_byte = (w_abs - 20) * 32;
+    tick = (w_abs / EPOCH_BEATS + 2) * EPOCH_BEATS;
+    send_hit(flow, rule, first_byte, 32);
+    wait_hits_sent();
+    if (acc[acc.size() - 1].age + (first_byte >> 5) >= tick - EPOCH_BEATS)
+      fail("bench: the first hit was not accepted in the last beats of its epoch");
+
+    wait_until_beat(tick - 5 + shift);
+    first = acc.size();
+    for (int k = 0; k < 6; k++)
+      send_hit(flow, rule, first_byte, 32);
+    wait_hits_sent();
+    cycles(12);
+    send_hit(flow, rule, first_byte, 32);
+    wait_hits_sent();
+    pay_pct = 0;
+    wait_idle();
+
+    for (int i = first; i < first + 6; i++) begin
+      relative = int'((first_byte >> 5) + acc[i].age - tick);
+      if (relative != i - first - 4 + shift)
+        fail($sformatf("bench: copy %0d accepted %0d beats from the tick, planned %0d", i - first, relative,
+                       i - first - 4 + shift));
+    end
+    spans = 0;
+    foreach (dispatch_log[i])
+      if (dispatch_log[i].flow == flow) begin
+        spans++;
+        if (dispatch_log[i].offset != int'(first_byte % RING_BYTES) || dispatch_log[i].bytes != 32)
+          fail($sformatf("copy across a tick dispatched as offset %04h, %0d bytes", dispatch_log[i].offset,
+                         dispatch_log[i].bytes));
+      end
+    reg_read(REG_HITS_REPEATED, repeated_after);
+    reg_read(REG_SPANS_WIDENED, widened_after);
+    if (spans < 2)
+      fail($sformatf("no copy of a range whose entry died at the tick was dispatched (shift %0d)", shift));
+    if (int'(repeated_after - repeated_before) + int'(widened_after - widened_before) + spans - 1 != 7)
+      fail($sformatf("7 copies across a tick: %0d repeated, %0d widened, %0d dispatched", repeated_after - repeated_before,
+                     widened_after - widened_before, spans - 1));
+    $display("window tick copies, shift %0d: %0d repeated, %0d dispatched", shift, repeated_after - repeated_before,
+             spans - 1);
+  endtask
+
+  // An entry merged back to its oldest legal start and restamped, then the same offset one lap later
+  task automatic window_lap_worst();
+    logic [19:0] flow;
+    logic [15:0] rule;
+    logic [31:0] merged_before, merged_after, repeated_before, repeated_after;
+    longint first_byte;
+    int index;
+    int spans;
+    rule = rule_of(46, 2);
+    flow = fresh_flow();
+    pay_pct = 100;
+    while (w_abs % EPOCH_BEATS != 110)
+      @(posedge core_clk);
+    pay_budget = EPOCH_BEATS - 1 - int'(w_abs % EPOCH_BEATS);
+    while (pay_budget != 0)
+      @(posedge core_clk);
+    pay_pct = 0;
+    pay_budget = -1;
+    cycles(8);
+    reg_read(REG_HITS_MERGED, merged_before);
+    reg_read(REG_HITS_REPEATED, repeated_before);
+
+    // one beat before the tick, 192 beats old
+    first_byte = (w_abs - AGE_LIMIT) * 32;
+    send_hit(flow, rule, first_byte, 32);
+    expect_last(OUT_MISS, "a hit 192 beats old");
+
+    // the tick, then the rest of the union, also 192 beats old
+    pay_budget = 1;
+    pay_pct = 100;
+    while (pay_budget != 0)
+      @(posedge core_clk);
+    pay_pct = 0;
+    pay_budget = -1;
+    if (w_abs % EPOCH_BEATS != 0)
+      fail("bench: the lap test missed the tick");
+    cycles(12);
+    send_hit(flow, rule, first_byte + 32, 224);
+    expect_last(OUT_MERGE, "the rest of a 256-byte union after a tick");
+    send_hit(flow, rule, first_byte + 230, 20);
+    expect_last(OUT_REPEAT, "the young end of the union");
+    reg_read(REG_HITS_MERGED, merged_after);
+    reg_read(REG_HITS_REPEATED, repeated_after);
+    check_exact("HITS_MERGED after the union at the oldest start", merged_after - merged_before, 1);
+    check_exact("HITS_REPEATED after a hit inside the restamped union", repeated_after - repeated_before, 1);
+
+    // one lap on, a single byte at the union's first offset
+    pay_pct = 100;
+    wait_until_beat((first_byte >> 5) + RING_BEATS + 1);
+    pay_pct = 0;
+    send_hit(flow, rule, first_byte + RING_BYTES, 1);
+    expect_last(OUT_MISS, "the union's offset one lap later");
+    index = acc.size() - 1;
+    wait_idle();
+    if (!acc[index].covered)
+      fail("a hit at the offset of a dead union one lap later was not dispatched");
+    spans = 0;
+    foreach (dispatch_log[i])
+      if (dispatch_log[i].flow == flow && dispatch_log[i].first > acc[index].accepted) begin
+        spans++;
+        if (dispatch_log[i].offset != int'(first_byte % RING_BYTES) || dispatch_log[i].bytes != 1)
+          fail($sformatf("the lap hit left as offset %04h, %0d bytes", dispatch_log[i].offset, dispatch_log[i].bytes));
+      end
+    if (spans != 1)
+      fail($sformatf("the lap hit left as %0d spans", spans));
+    reg_read(REG_HITS_REPEATED, repeated_after);
+    check_exact("HITS_REPEATED after the lap hit", repeated_after - repeated_before, 1);
+  endtask
+
+  // Four flows in every set at the end of an epoch, repeated just after the second tick, when every way
+  // must have expired although the ranges are still young enough to be named.
+  task automatic window_death();
+    longint first [SETS * WAYS];
+    logic [19:0] flows [SETS * WAYS];
+    logic [15:0] rule;
+    longint tick;
+    int wrong;
+    rule = rule_of(6, 603);
+    wrong = 0;
+    pay_pct = 100;
+    while (w_abs % EPOCH_BEATS != 124)
+      @(posedge core_clk);
+    calm_payload();
+    tick = (w_abs / EPOCH_BEATS + 2) * EPOCH_BEATS;
+    for (int i = 0; i < SETS * WAYS; i++) begin
+      while (hit_queue.size() > 0 || offering)
+        @(posedge core_clk);
+      flows[i] = flow_in_set(i / WAYS, 3072 + i);
+      first[i] = (w_abs - 2) * 32 + (i % 16);
+      send_hit(flows[i], rule, first[i], 16);
+    end
+    wait_idle();
+    pay_pct = 100;
+    wait_until_beat(tick + 4);
+    calm_payload();
+    for (int i = 0; i < SETS * WAYS; i++) begin
+      while (hit_queue.size() > 0 || offering)
+        @(posedge core_clk);
+      send_hit(flows[i], rule, first[i] + 2, 12);
+    end
+    wait_resolved();
+    for (int i = acc.size() - SETS * WAYS; i < acc.size(); i++)
+      if (acc[i].kinds != OUT_MISS)
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("bench: %0d hits after the second tick are not misses in the window model", wrong));
+    wait_idle();
+    check_counters("window entries expired in every set");
+  endtask
+
+  // Every set is written at the edge of one tick while three of its ways expire at that tick.
+  // Their ranges, named again after the tick, must miss. Each epoch fills the four ways of one set and
+  // refreshes one way of the set before it, the way that takes the writes around the tick.
+  task automatic window_tick_writes();
+    logic [19:0] flows [SETS][WAYS];
+    longint first [SETS][WAYS];
+    logic [15:0] rule;
+    longint epoch_start;
+    int wrong;
+    int set;
+    int kept;
+    int probes;
+    rule = rule_of(6, 604);
+    wrong = 0;
+    probes = 0;
+    pay_pct = 100;
+    for (int step = 0; step <= SETS; step++) begin
+      while (w_abs % EPOCH_BEATS != 112)
+        @(posedge core_clk);
+      calm_payload();
+      epoch_start = w_abs - 112;
+      set = step - 1;
+      kept = set & (WAYS - 1);
+
+      // four ways of this set, a refresh of one way of the previous set
+      if (step < SETS)
+        for (int w = 0; w < WAYS; w++) begin
+          flows[step][w] = flow_in_set(step, 4096 + WAYS * step + w);
+          first[step][w] = (w_abs - 2) * 32 + 4 * w;
+          send_hit(flows[step][w], rule, first[step][w], 16);
+        end
+      if (set >= 0)
+        send_hit(flows[set][kept], rule, first[set][kept] + 16, 1);
+      wait_hits_sent();
+
+      // One write of the refreshed way, accepted two beats before the tick beat, lands with the tick. A later
+      // write to the set would bring the expired ways back from the bypass, so it is the last one.
+      pay_pct = 100;
+      wait_until_beat(epoch_start + EPOCH_BEATS - 3);
+      if (set >= 0) begin
+        send_hit(flows[set][kept], rule, first[set][kept] + 17, 1);
+        wait_hits_sent();
+      end
+      wait_until_beat(epoch_start + EPOCH_BEATS + 6);
+      calm_payload();
+
+      // the expired ways and the refreshed way named again
+      if (set >= 0) begin
+        for (int w = 0; w < WAYS; w++)
+          if (w != kept)
+            send_hit(flows[set][w], rule, first[set][w] + 1, 8);
+        send_hit(flows[set][kept], rule, first[set][kept] + 2, 8);
+        wait_resolved();
+        for (int i = acc.size() - WAYS; i < acc.size(); i++) begin
+          probes++;
+          if (acc[i].kinds != (i == acc.size() - 1 ? OUT_REPEAT : OUT_MISS))
+            wrong++;
+        end
+      end
+      pay_pct = 100;
+    end
+    if (wrong != 0 || probes != WAYS * SETS)
+      fail($sformatf("bench: %0d of %0d hits after the tick do not have the expected outcome in the window model",
+                     wrong, probes));
+    pay_pct = 0;
+    wait_idle();
+    check_counters("window sets written at a tick");
+  endtask
+
   task automatic test_window();
     longint p;
     longint e1;
@@ -2080,6 +2320,9 @@ module oban_rcd_tb;
     window_sweep();
     fill_ring(2 * EPOCH_BEATS + 8);
     window_life();
+    window_death();
+    fill_ring(2 * EPOCH_BEATS + 8);
+    window_tick_writes();
     fill_ring(2 * EPOCH_BEATS + 8);
 
     // back to back in one set, then the same spaced out with exact spans
@@ -2151,6 +2394,14 @@ module oban_rcd_tb;
     end
     pay_pct = 0;
     wait_idle();
+
+    // copies across the tick that kills their entry
+    for (int shift = -1; shift <= 1; shift++)
+      window_tick_copies(shift);
+    window_lap_worst();
+    pay_pct = 0;
+    wait_idle();
+    check_counters("window ticks and laps");
   endtask
 
   // TEST: RING
@@ -2428,6 +2679,111 @@ module oban_rcd_tb;
     set_engine_enable(8'hFF);
     wait_idle();
     pick_order();
+    widen_against_pick();
+    limit_reaches_queue();
+  endtask
+
+  // Spans of a group at its limit wait in the queue behind a span of another group. Raising the limit must
+  // release them with no pick, verdict or arrival of their own group to carry the news.
+  task automatic limit_reaches_queue();
+    logic [19:0] flows [3];
+    logic [31:0] value;
+    int logged;
+    int released;
+    set_group_limit(50, 1);
+    set_group_limit(51, 1);
+    hold_group[50] = 1'b1;
+    hold_group[51] = 1'b1;
+    fill_ring(60);
+    send_hit(fresh_flow(), rule_of(51, 1), (w_abs - 30) * 32 + 1, 20);
+    send_hit(fresh_flow(), rule_of(50, 1), (w_abs - 30) * 32 + 2, 20);
+    wait_hits_sent();
+    cycles(40);
+    send_hit(fresh_flow(), rule_of(51, 2), (w_abs - 30) * 32 + 3, 20);
+    for (int i = 0; i < 3; i++) begin
+      flows[i] = fresh_flow();
+      send_hit(flows[i], rule_of(50, 2), (w_abs - 30) * 32 + 4 + i, 20);
+    end
+    wait_hits_sent();
+    cycles(40);
+    reg_read(REG_STATUS, value);
+    if (value[5:0] != 4)
+      fail($sformatf("STATUS %08h with four spans waiting for their group limits", value));
+
+    logged = dispatch_log.size();
+    set_group_limit(50, 16);
+    cycles(2 * QUEUE_ENTRIES + 20);
+    released = 0;
+    for (int i = logged; i < dispatch_log.size(); i++)
+      foreach (flows[k])
+        if (dispatch_log[i].flow == flows[k])
+          released++;
+    if (released != 3)
+      fail($sformatf("%0d of 3 queued spans left after their group limit was raised", released));
+    reg_read(REG_STATUS, value);
+    if (value[5:0] != 1)
+      fail($sformatf("STATUS %08h with one span left waiting for its group limit", value));
+    hold_group[50] = 1'b0;
+    hold_group[51] = 1'b0;
+    wait_idle();
+    set_group_limit(50, 16);
+    set_group_limit(51, 16);
+  endtask
+
+  // A queued span that a merge would widen, picked by a credit returned around the cycle the merge
+  // reaches the queue. Either the widen lands or the new span takes its own entry.
+  task automatic widen_against_pick();
+    logic [19:0] flow;
+    logic [15:0] rule;
+    logic [31:0] repeated_before, repeated_after;
+    longint first_byte;
+    bit covered [64];
+    int spans;
+    int start;
+    rule = rule_of(28, 1);
+    fill_ring(60);
+    set_engine_enable(8'h01);
+    for (int delay = 0; delay <= 8; delay++) begin
+      set_engine_credit(0, 0);
+      flow = fresh_flow();
+      first_byte = (w_abs - 40) * 32;
+      send_hit(flow, rule, first_byte, 32);
+      wait_hits_sent();
+      cycles(20);
+      if (dispatch_log.size() > 0 && dispatch_log[dispatch_log.size() - 1].flow == flow)
+        fail("bench: the first span left with engine 0 out of credits");
+      send_hit(flow, rule, first_byte + 32, 32);
+      credits_pending.push_back('{engine: 0, due: cycle + 1 + delay});
+      wait_hits_sent();
+      wait_idle();
+
+      spans = 0;
+      foreach (covered[b])
+        covered[b] = 1'b0;
+      foreach (dispatch_log[i])
+        if (dispatch_log[i].flow == flow) begin
+          spans++;
+          start = ring_distance(14'(dispatch_log[i].offset), 14'(first_byte));
+          for (int b = 0; b < dispatch_log[i].bytes; b++)
+            if (start + b >= 0 && start + b < 64)
+              covered[start + b] = 1'b1;
+        end
+      foreach (covered[b])
+        if (!covered[b]) begin
+          fail($sformatf("credit %0d cycles after the merge: byte %0d of the merged range never dispatched", delay, b));
+          break;
+        end
+      $display("widen against pick, credit %0d cycles after the merge: %0d spans", delay, spans);
+
+      reg_read(REG_HITS_REPEATED, repeated_before);
+      send_hit(flow, rule, first_byte + 32, 32);
+      wait_idle();
+      reg_read(REG_HITS_REPEATED, repeated_after);
+      check_exact($sformatf("HITS_REPEATED for the merged half, credit %0d cycles after the merge", delay),
+                  repeated_after - repeated_before, 1);
+    end
+    set_engine_credit(0, 4);
+    set_engine_enable(8'hFF);
   endtask
 
   // Queued spans leave oldest first, skipping a group at its limit
@@ -3043,6 +3399,88 @@ module oban_rcd_tb;
     reg_read(REG_HITS_REPEATED, value);
     check_exact("HITS_REPEATED after re-enabling", value, 0);
     set_group_limit(7, 16);
+
+    // disable and re-enable back to back while copies of the flushed range arrive every cycle
+    reenable_back_to_back();
+  endtask
+
+  task automatic reenable_back_to_back();
+    logic [19:0] flow;
+    logic [15:0] rule;
+    longint first_byte;
+    ahb_rsp_t r_off;
+    ahb_rsp_t r_on;
+    int id_off;
+    int id_on;
+    int clear_index;
+    int from;
+    int spans;
+    logic [31:0] repeated_before, repeated_after;
+    rule = rule_of(9, 3);
+    set_group_limit(9, 1);
+    hold_group[9] = 1'b1;
+    isolated_hit(fresh_flow(), rule, (w_abs - 40) * 32 + 3, 20);
+    flow = fresh_flow();
+    first_byte = (w_abs - 30) * 32 + 11;
+    send_hit(flow, rule, first_byte, 48);
+    wait_hits_sent();
+    cycles(60);
+    if (outstanding_group[9] != 1)
+      fail("bench: group 9 not at its limit");
+    for (int i = 0; i < 400; i++)
+      send_hit(flow, rule, first_byte + 8, 16);
+    cycles(10);
+
+    // the limit goes 1, 0, 1 with both writes queued on the bus at once
+    from = cycle - 4;
+    limit_before[9] = 0;
+    limit_now[9] = 1;
+    limit_from[9] = from;
+    limit_to[9] = -1;
+    flush_possible = 1'b1;
+    clears.push_back('{from: from, to: -1, hits_inside: 1'b0, applied: 1'b0});
+    clear_index = clears.size() - 1;
+    id_off = ahb_submit(ahb_command(1'b1, REG_GROUP_LIMIT + 12'(4 * 9), 32'd0));
+    id_on = ahb_submit(ahb_command(1'b1, REG_GROUP_LIMIT + 12'(4 * 9), 32'd1));
+    ahb_collect(id_off, r_off);
+    ahb_collect(id_on, r_on);
+    if (r_off.error || r_on.error)
+      fail("back-to-back limit writes did not end OKAY");
+    limit_to[9] = r_on.end_cycle;
+    clears[clear_index].to = r_on.end_cycle;
+    foreach (acc[i])
+      if (acc[i].hit.group == 6'd9 && !acc[i].covered) begin
+        acc[i].maybe_flushed = 1'b1;
+        acc[i].timed = 1'b0;
+        if (acc[i].need_cover) begin
+          acc[i].need_cover = 1'b0;
+          uncovered_needed--;
+        end
+      end
+    hit_queue.delete();
+    wait_hits_sent();
+    hold_group[9] = 1'b0;
+    cycles(60);
+
+    // the first copy after the clear missed, so its range left and the copies after it repeat
+    spans = 0;
+    foreach (dispatch_log[i])
+      if (dispatch_log[i].flow == flow) begin
+        spans++;
+        if (!span_contains('{offset: dispatch_log[i].offset, size: dispatch_log[i].bytes},
+                           '{offset: 14'(first_byte + 8), size: 16}))
+          fail($sformatf("span of the re-enabled range left as offset %04h, %0d bytes", dispatch_log[i].offset,
+                         dispatch_log[i].bytes));
+      end
+    if (spans != 1)
+      fail($sformatf("%0d spans of the flushed range left after a back-to-back re-enable, expected 1", spans));
+    reg_read(REG_HITS_REPEATED, repeated_before);
+    send_hit(flow, rule, first_byte + 8, 16);
+    wait_idle();
+    reg_read(REG_HITS_REPEATED, repeated_after);
+    check_exact("HITS_REPEATED after a copy of the re-enabled range", repeated_after - repeated_before, 1);
+    set_group_limit(9, 16);
+    check_counters("back-to-back re-enable");
   endtask
 
   // RUN
@@ -3050,6 +3488,8 @@ module oban_rcd_tb;
     real watchdog_ns;
     watchdog_ns = 60000.0;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "window")
+      watchdog_ns = 150000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork
       begin

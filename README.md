@@ -36,7 +36,8 @@ from the RTL of commit c95b454 (unchanged since) and the runs named.
 ### Closed
 
 - Full RTL, one module per file, with the macros, clock gates and synchronizers behind wrappers.
-- The top-level bench (twelve runs) passes on the RTL under `signoff run --only lock,design,bench,mutants`.
+- The top-level bench (twelve runs, with the protocol models' counterexamples) passes on the RTL under
+  `signoff run --only lock,design,bench,mutants`, which catches 29 of 30 mutants and 18 of 20 in control logic.
 - Both Murphi models pass (`make model`, outside CI).
 - Every unit bench passes (`make unit`), and the four-state reset run passes (`make xprop`).
 - The scan shift simulation flushes a pattern through all 16 chains of the placed netlist (`make scan`, run R04).
@@ -45,9 +46,12 @@ from the RTL of commit c95b454 (unchanged since) and the runs named.
 
 ### Open
 
-- Mutant survivors: the draw passes its bars (26 of 30, and at least 14 of 20 in control logic) in CI, but five
-  mutants survive: two epoch-clear bits of single window sets, the scheduler's limit refresh index, one bit of the
-  oldest-widen select, and `is_limit` stuck at 1 in `u_csr`. Each needs a better test.
+- Mutant survivors: the draw catches 29 of 30 and 18 of 20 in control logic, but three survive and each needs a
+  better test: an epoch stamp bit of one window set (`u_window.g_set[161]`, tested in one epoch parity only), one
+  bit of the oldest-widen select in `u_scheduler`, and `is_limit` stuck at 1 in `u_csr`.
+- Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
+  seen at the ports within the interface's open edge around a tick; the bench runs them and the window unit bench
+  checks the copies directly.
 - Clock tree, hold repair, routing, fill, GDS, IR drop and the full `make signoff` run.
 - Coverage in CI, which follows RTL freeze.
 - The locked limits give `cells = 100000`, which sign-off reads as the planned size; the requirements plan about
