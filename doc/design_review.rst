@@ -176,7 +176,8 @@ These came after the review, from the protocol models and from the specification
      - The window pipeline model: an epoch tick that clears only the live flops leaves a dead entry live in the
        registered read data of the hit in flight, which then repeats or merges against it.
      - Every copy of the live bits (read data, bypass registers, flops) is cleared by the tick as it is captured.
-     - window pipeline model, ``+test=window`` (tick against read data)
+     - window pipeline model, window unit bench (each copy cleared), ``+test=window`` (copies across the tick;
+       the outcome at the ports stays within the interface's open edge, so this run alone would not show it)
    * - M2
      - medium
      - The window pipeline model: with the lap relation met with no beat to spare (an 8-beat ring at its sizes), a
@@ -188,7 +189,8 @@ These came after the review, from the protocol models and from the specification
      - The window pipeline model: a re-enable clear that misses the read data register or a bypass copy leaves a
        flushed range live when the two limit writes are one cycle apart.
      - The clear reaches every copy, and AHB accesses are many core cycles apart.
-     - window pipeline model, ``+test=reenable`` (back-to-back limit writes)
+     - window pipeline model, window unit bench (``win_clear`` under load), ``+test=reenable`` (back-to-back limit
+       writes; the AHB spacing empties the pipeline first, so this run alone would not show a missed copy)
    * - M4
      - high
      - The window pipeline model: when a widen lands on the queued span that is picked in the same cycle, the
