@@ -15,7 +15,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(CI_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/mutants
 
 unit:
 	tests/unit/run.sh build/unit
@@ -35,6 +35,11 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 release-check: $(FLOW_RESULTS)/1_synth.odb
 	scripts/check_release.sh $(FLOW_PLATFORM) $(FLOW_RESULTS)/1_2_yosys.v
+
+# SIGN-OFF
+# The whole block from a clean checkout to GDS, then every sign-off check and the project's own checks.
+signoff:
+	scripts/signoff.sh build/signoff-full
 
 # CI
 # The landing suite: function with mutants, the flow through global placement with its checks, the early

@@ -2241,7 +2241,8 @@ module oban_rcd_tb;
   // Every set is written at the edge of one tick while three of its ways expire at that tick.
   // Their ranges, named again after the tick, must miss. Each epoch fills the four ways of one set and
   // refreshes one way of the set before it, the way that takes the writes around the tick.
-  task automatic window_tick_writes();
+  // The second pass starts one epoch later, so that every set sees the tick from the other epoch too.
+  task automatic window_tick_writes(int pass, inout bit fill_parity [SETS]);
     logic [19:0] flows [SETS][WAYS];
     longint first [SETS][WAYS];
     logic [15:0] rule;
@@ -2250,17 +2251,22 @@ module oban_rcd_tb;
     int set;
     int kept;
     int probes;
-    rule = rule_of(6, 604);
+    rule = rule_of(6, 604 + pass);
     wrong = 0;
     probes = 0;
     pay_pct = 100;
     for (int step = 0; step <= SETS; step++) begin
-      while (w_abs % EPOCH_BEATS != 112)
+      while (w_abs % EPOCH_BEATS != 112 || (step == 0 && pass > 0 && (w_abs / EPOCH_BEATS) % 2 == fill_parity[0]))
         @(posedge core_clk);
       calm_payload();
       epoch_start = w_abs - 112;
       set = step - 1;
       kept = set & (WAYS - 1);
+      if (step < SETS) begin
+        if (pass > 0 && fill_parity[step] == bit'((epoch_start / EPOCH_BEATS) % 2))
+          fail($sformatf("bench: set %0d filled in the same epoch parity in both passes", step));
+        fill_parity[step] = bit'((epoch_start / EPOCH_BEATS) % 2);
+      end
 
       // four ways of this set, a refresh of one way of the previous set
       if (step < SETS)
@@ -2308,6 +2314,7 @@ module oban_rcd_tb;
   endtask
 
   task automatic test_window();
+    bit fill_parity [SETS];
     longint p;
     longint e1;
     longint e2;
@@ -2322,7 +2329,9 @@ module oban_rcd_tb;
     window_life();
     window_death();
     fill_ring(2 * EPOCH_BEATS + 8);
-    window_tick_writes();
+    window_tick_writes(0, fill_parity);
+    fill_ring(2 * EPOCH_BEATS + 8);
+    window_tick_writes(1, fill_parity);
     fill_ring(2 * EPOCH_BEATS + 8);
 
     // back to back in one set, then the same spaced out with exact spans
@@ -2500,13 +2509,14 @@ module oban_rcd_tb;
   endtask
 
   // Two queued spans of one flow and rule that a new span would both widen: the older one takes it.
-  // Spans queued ahead move the pair through the queue entries.
+  // Spans queued ahead of and between them move the pair through the queue entries.
   task automatic oldest_widened();
     logic [19:0] flow;
     logic [15:0] rule;
     longint base;
     longint starts [3];
     int first;
+    int second;
     int logged;
     int seen;
     logic [31:0] widened_before;
@@ -2517,46 +2527,53 @@ module oban_rcd_tb;
     span_t expected [2];
     rule = rule_of(12, 700);
     for (int ahead = 0; ahead <= QUEUE_ENTRIES - 3; ahead++)
-      for (int swap = 0; swap < 2; swap++) begin
-        flow = flow_in_set(180 + ahead, 3000 + swap);
-        base = (w_abs - 40) * 32 + 5 + ahead;
-        starts[0] = swap ? base + 150 : base;
-        starts[1] = swap ? base : base + 150;
-        reg_read(REG_SPANS_WIDENED, widened_before);
-        set_engine_enable(8'h00);
-        for (int k = 0; k < ahead; k++)
-          send_hit(fresh_flow(), rule_of(12, 701), (w_abs - 30) * 32 + 7 * k, 8);
-        first = acc.size() + ahead;
-        send_hit(flow, rule, starts[0], 100);
-        send_hit(flow, rule, starts[1], 100);
-        send_hit(flow, rule, base + 100, 50);
-        wait_hits_sent();
-        cycles(20);
-        older = acc[first].need;
-        younger = acc[first + 1].need;
-        joined = span_join(older, acc[first + 2].need);
-        if (acc[first + 2].kinds != OUT_MERGE || joined.size == 0 || span_join(younger, acc[first + 2].need).size == 0)
-          fail("bench: the bridging span does not touch both queued spans");
-        expected[0] = joined;
-        expected[1] = younger;
-        logged = dispatch_log.size();
-        set_engine_enable(8'hFF);
-        wait_idle();
-        reg_read(REG_SPANS_WIDENED, widened_after);
-        check_exact($sformatf("SPANS_WIDENED after one widen behind %0d queued spans", ahead),
-                    widened_after - widened_before, 1);
-        seen = 0;
-        for (int i = logged; i < dispatch_log.size(); i++)
-          if (dispatch_log[i].flow == flow) begin
-            if (seen < 2 && (dispatch_log[i].offset != int'(expected[seen].offset) ||
-                             dispatch_log[i].bytes != int'(expected[seen].size)))
-              fail($sformatf("widen behind %0d queued spans: span %0d left as offset %04h, %0d bytes, expected %s",
-                             ahead, seen, dispatch_log[i].offset, dispatch_log[i].bytes, span_text(expected[seen])));
-            seen++;
-          end
-        if (seen != 2)
-          fail($sformatf("widen behind %0d queued spans: %0d spans left for two queued spans and one widen", ahead, seen));
-      end
+      for (int between = 0; ahead + between <= QUEUE_ENTRIES - 3; between++)
+        for (int swap = 0; swap < (between == 0 ? 2 : 1); swap++) begin
+          flow = flow_in_set(180 + ahead, 3000 + 2 * between + swap);
+          base = (w_abs - 40) * 32 + 5 + ahead;
+          starts[0] = swap ? base + 150 : base;
+          starts[1] = swap ? base : base + 150;
+          reg_read(REG_SPANS_WIDENED, widened_before);
+          set_engine_enable(8'h00);
+          for (int k = 0; k < ahead; k++)
+            send_hit(fresh_flow(), rule_of(12, 701), (w_abs - 30) * 32 + 7 * k, 8);
+          first = acc.size() + ahead;
+          second = first + 1 + between;
+          send_hit(flow, rule, starts[0], 100);
+          for (int k = 0; k < between; k++)
+            send_hit(fresh_flow(), rule_of(12, 702), (w_abs - 20) * 32 + 5 * k, 8);
+          send_hit(flow, rule, starts[1], 100);
+          send_hit(flow, rule, base + 100, 50);
+          wait_hits_sent();
+          cycles(20);
+          older = acc[first].need;
+          younger = acc[second].need;
+          joined = span_join(older, acc[second + 1].need);
+          if (acc[second + 1].kinds != OUT_MERGE || joined.size == 0 ||
+              span_join(younger, acc[second + 1].need).size == 0)
+            fail("bench: the bridging span does not touch both queued spans");
+          expected[0] = joined;
+          expected[1] = younger;
+          logged = dispatch_log.size();
+          set_engine_enable(8'hFF);
+          wait_idle();
+          reg_read(REG_SPANS_WIDENED, widened_after);
+          check_exact($sformatf("SPANS_WIDENED after one widen behind %0d queued spans, %0d between", ahead, between),
+                      widened_after - widened_before, 1);
+          seen = 0;
+          for (int i = logged; i < dispatch_log.size(); i++)
+            if (dispatch_log[i].flow == flow) begin
+              if (seen < 2 && (dispatch_log[i].offset != int'(expected[seen].offset) ||
+                               dispatch_log[i].bytes != int'(expected[seen].size)))
+                fail($sformatf("widen behind %0d queued spans, %0d between: span %0d left as %04h, %0d bytes, expected %s",
+                               ahead, between, seen, dispatch_log[i].offset, dispatch_log[i].bytes,
+                               span_text(expected[seen])));
+              seen++;
+            end
+          if (seen != 2)
+            fail($sformatf("widen behind %0d queued spans, %0d between: %0d spans left for two queued spans",
+                           ahead, between, seen));
+        end
   endtask
 
   // TEST: GROUPS, CREDITS AND ENABLES
@@ -2971,6 +2988,46 @@ module oban_rcd_tb;
     reg_write(REG_GROUP_OUTSTANDING + 12'h00C, 32'h7);
     reg_expect(REG_GROUP_OUTSTANDING + 12'h00C, 32'h0, "GROUP_OUTSTANDING[3] after a write");
 
+    // a write to every read-only word and to an unmapped word of every low index changes no register
+    addresses.delete();
+    for (int g = 0; g < GROUPS; g++)
+      addresses.push_back(REG_GROUP_OUTSTANDING + 12'(4 * g));
+    for (int g = 0; g < GROUPS; g++)
+      addresses.push_back(12'(256 * (3 + g % 13) + 4 * g));
+    ids.delete();
+    foreach (addresses[i])
+      ids.push_back(ahb_submit(ahb_command(1'b1, addresses[i], 32'h5555_5540 | 32'(i % 15 + 1))));
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], r);
+      if (r.aborted || r.error != (i >= GROUPS))
+        fail($sformatf("write to %s word %03h ended %s", i < GROUPS ? "read-only" : "unmapped", addresses[i],
+                       r.error ? "ERROR" : "OKAY"));
+    end
+    ids.delete();
+    expected.delete();
+    for (int g = 0; g < GROUPS; g++) begin
+      ids.push_back(ahb_submit(ahb_command(1'b0, REG_GROUP_LIMIT + 12'(4 * g), '0)));
+      expected.push_back(32'd16);
+      ids.push_back(ahb_submit(ahb_command(1'b0, REG_GROUP_OUTSTANDING + 12'(4 * g), '0)));
+      expected.push_back(32'h0);
+    end
+    ids.push_back(ahb_submit(ahb_command(1'b0, REG_ENGINE_ENABLE, '0)));
+    expected.push_back(32'h0000_00FF);
+    for (int e = 0; e < ENGINES; e++) begin
+      ids.push_back(ahb_submit(ahb_command(1'b0, REG_ENGINE_CREDIT + 12'(4 * e), '0)));
+      expected.push_back(32'd4);
+    end
+    foreach (counters[i]) begin
+      ids.push_back(ahb_submit(ahb_command(1'b0, counters[i], '0)));
+      expected.push_back(32'h0);
+    end
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], r);
+      if (r.error || r.aborted || r.rdata !== expected[i])
+        fail($sformatf("register read %0d after read-only and unmapped writes: %s data %08h, expected %08h", i,
+                       r.error ? "ERROR" : "OKAY", r.rdata, expected[i]));
+    end
+
     // ERROR cases, without effect
     expect_error(1'b1, REG_ENGINE_ENABLE, 0);
     expect_error(1'b1, REG_ENGINE_ENABLE, 1);
@@ -3080,6 +3137,9 @@ module oban_rcd_tb;
     ahb_rsp_t cut;
     ahb_rsp_t r;
     int previous;
+    int release_edges [2];
+    int cut_okay;
+    cut_okay = 0;
     verdict_delay_min = 20;
     verdict_delay_max = 80;
     credit_delay_min = 5;
@@ -3159,10 +3219,60 @@ module oban_rcd_tb;
     auto_hit_pct = 40;
     pay_pct = 100;
     cycles(700);
+
+    // the shortest pulse, one core period, at each point of a limit write crossing to the core side
+    for (int k = 0; k < 12; k++) begin
+      id_cut = ahb_submit(ahb_command(1'b1, REG_GROUP_LIMIT + 12'(4 * 61), 32'(k + 1)));
+      cycles(1 + 2 * k);
+      #0.3;
+      core_rst_n = 1'b0;
+      #(core_period);
+      core_rst_n = 1'b1;
+      ahb_collect(id_cut, cut);
+      cycles(40);
+      reg_read(REG_GROUP_LIMIT + 12'(4 * 61), value);
+      if (cut.aborted || (cut.error && value != 32'd16) || (!cut.error && value != 32'd16 && value != 32'(k + 1)))
+        fail($sformatf("write cut by the shortest core reset (case %0d) ended %s and left GROUP_LIMIT[61] at %0d", k,
+                       cut.error ? "ERROR" : "OKAY", value));
+      if (!cut.error)
+        cut_okay++;
+      if (value != 32'd16)
+        reg_write(REG_GROUP_LIMIT + 12'(4 * 61), 32'd16);
+      cycles(100);
+    end
+    $display("core reset: 12 shortest pulses, %0d of the cut writes ended OKAY", cut_okay);
     auto_hit_pct = 0;
     wait_hits_sent();
     pay_pct = 0;
     wait_idle();
+    check_counters("after the shortest core resets");
+
+    // In test mode the port reset reaches the core side without the synchronizer, so the ports come up two
+    // edges earlier than in functional operation.
+    for (int mode = 0; mode < 2; mode++) begin
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b0;
+      cycles(2);
+      test_mode = 1'(mode);
+      cycles(2);
+      #0.3;
+      core_rst_n = 1'b1;
+      release_edges[mode] = 0;
+      while (hit_ready !== 1'b1 && release_edges[mode] < 20) begin
+        @(posedge core_clk);
+        release_edges[mode]++;
+      end
+      @(posedge core_clk);
+      #0.3;
+      test_mode = 1'b0;
+    end
+    if (release_edges[0] - release_edges[1] != 2)
+      fail($sformatf("hit_ready rose %0d edges after the core reset in functional operation and %0d in test mode",
+                     release_edges[0], release_edges[1]));
+    $display("core reset: hit_ready up %0d edges after the reset, %0d in test mode", release_edges[0],
+             release_edges[1]);
+    reg_expect(REG_ID, ID_VALUE, "ID after a core reset in test mode");
   endtask
 
   // TEST: FAB RESET
@@ -3489,7 +3599,7 @@ module oban_rcd_tb;
     watchdog_ns = 60000.0;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "window")
-      watchdog_ns = 150000.0;
+      watchdog_ns = 200000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork
       begin
