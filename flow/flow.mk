@@ -1,41 +1,23 @@
 # Included by the top Makefile, which runs from the project root.
 
-FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= build/flow
-FLOW_WORK = $(FLOW_BUILD)
-FLOW_PLATFORM = $(FLOW_BUILD)/platform/asap7
-FLOW_STAMPS = $(FLOW_BUILD)/stamps
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/oban_rcd/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/oban_rcd/base
-FLOW_CORES = 8
-
-# Design sources from design.json, less the macro models that only simulation reads
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
-
-# The platform's list plus DFFHQx4, which has no scan twin. It must be given on the command line, because the
-# platform's config.mk overwrites it.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) \
-	OBAN_ROOT=$(CURDIR) \
-	NUM_CORES=$(FLOW_CORES) \
-	VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(FLOW_ARGS)
+include flow/orfs.mk
 
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 # STAGE INPUTS
-FLOW_SYNTH_IN = $(FLOW_RTL) constraints/oban_rcd_func.sdc flow/oban_rcd.sdc flow/config.mk flow/flow.mk \
+FLOW_SYNTH_IN = $(FLOW_RTL) constraints/oban_rcd_func.sdc flow/oban_rcd.sdc flow/config.mk flow/orfs.mk \
 	$(FLOW_PLATFORM).removed
-FLOW_FLOORPLAN_IN = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk flow/floorplan.tcl \
+FLOW_FLOORPLAN_IN = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk flow/orfs.mk flow/floorplan.tcl \
 	flow/pins.tcl flow/macros.tcl flow/pdn.tcl scripts/scan_swap.tcl
-FLOW_GLOBAL_IN = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
+FLOW_GLOBAL_IN = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/orfs.mk \
 	flow/global_place.tcl scripts/scan_stitch.tcl scripts/scan_clock.tcl
-FLOW_PLACE_IN = $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair_place.tcl
+FLOW_PLACE_IN = $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/orfs.mk flow/repair_place.tcl
+FLOW_CTS_IN = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
+	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc
+FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
+FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
+FLOW_FINISH_IN = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
+	flow/final_pre.tcl
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage reruns
 # only when the content of its inputs changes.
@@ -59,10 +41,20 @@ $(FLOW_STAMPS)/global.sha: $(FLOW_GLOBAL_IN) flow-force
 	$(call flow_stamp,$(FLOW_GLOBAL_IN))
 $(FLOW_STAMPS)/place.sha: $(FLOW_PLACE_IN) flow-force
 	$(call flow_stamp,$(FLOW_PLACE_IN))
+$(FLOW_STAMPS)/cts.sha: $(FLOW_CTS_IN) flow-force
+	$(call flow_stamp,$(FLOW_CTS_IN))
+$(FLOW_STAMPS)/grt.sha: $(FLOW_GRT_IN) flow-force
+	$(call flow_stamp,$(FLOW_GRT_IN))
+$(FLOW_STAMPS)/route.sha: $(FLOW_ROUTE_IN) flow-force
+	$(call flow_stamp,$(FLOW_ROUTE_IN))
+$(FLOW_STAMPS)/finish.sha: $(FLOW_FINISH_IN) flow-force
+	$(call flow_stamp,$(FLOW_FINISH_IN))
 
 # STAGES
 # Each stage leaves its database in FLOW_RESULTS: 1_synth, 2_1 to 2_4 and 2_floorplan, 3_1 to 3_3 (global
-# placement), 3_4 (repair) and 3_5 with 3_place (detailed placement).
+# placement), 3_4 (repair) and 3_5 with 3_place (detailed placement), 4_cts (clock tree and repair), 5_1_grt
+# (global route and repair), 5_route (detailed route and fill cells), 6_final (density fill, final netlist and
+# GDS).
 $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc &: $(FLOW_STAMPS)/synth.sha
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -75,7 +67,25 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global.sha
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc &: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-release-check flow-image flow-clean
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
+	$(FLOW_ORFS_LATE) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_STAMPS)/grt.sha
+	$(FLOW_ORFS_LATE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/route.sha
+	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v &: $(FLOW_STAMPS)/finish.sha
+	$(FLOW_ORFS_LATE) do-finish do-gds
+
+.PHONY: cts grt route final
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-release-check flow-image flow-clean
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -99,6 +109,11 @@ flow-ci: flow-checks flow-release-check
 flow-place-check: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_STAGE=detailed \
 		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan_placed.log scripts/check_floorplan.tcl
+
+# The routed and filled block against the same targets.
+flow-final-check: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=detailed \
+		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl
 
 flow-release-check: $(FLOW_RESULTS)/1_synth.odb
 	scripts/check_release.sh $(FLOW_PLATFORM) $(FLOW_RESULTS)/1_2_yosys.v \

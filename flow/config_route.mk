@@ -1,0 +1,17 @@
+# Settings read from the clock tree on. The stages up to detailed placement read flow/config.mk alone, so that a
+# change here reruns only the clock tree and later stages.
+include $(OBAN_ROOT)/flow/config.mk
+
+# CLOCK TREE
+# A BUFx12 tree on LVT, the first Vt named. Repair after the tree runs in POST_CTS_TCL, once the tree's port
+# budgets are read.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(OBAN_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(OBAN_ROOT)/flow/cts_post.tcl
+# The constraints add 8 ps of hold uncertainty; the flow repairs hold to 10 ps beyond it at every stage.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(OBAN_ROOT)/flow/final_pre.tcl
+export SKIP_REPORT_METRICS = 1

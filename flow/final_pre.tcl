@@ -1,0 +1,5 @@
+# SUPPLY RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis (PSM-0021). These are the values
+# of the kit's extraction rules for the two layers.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
