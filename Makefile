@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oban_rcd.toml
 CI_OUT := build/ci
 JOBS ?= 8
 
-.PHONY: all test bench mutants early release-check unit xprop model scan signoff clean
+.PHONY: all test bench mutants early release-check unit xprop model scan latency signoff clean
 all: place
 
 include flow/flow.mk
@@ -35,6 +35,10 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 release-check: $(FLOW_RESULTS)/1_synth.odb
 	scripts/check_release.sh $(FLOW_PLATFORM) $(FLOW_RESULTS)/1_2_yosys.v
+
+# The 12-cycle bound on every uncontended hit, from the bench figures of the last full sign-off run
+latency:
+	scripts/check_latency.py build/signoff-full/report/report.json
 
 # SIGN-OFF
 # The whole block from a clean checkout to GDS, then every sign-off check and the project's own checks.

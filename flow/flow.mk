@@ -85,7 +85,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-release-check flow-image flow-clean
+.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-clean
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -114,6 +114,17 @@ flow-place-check: $(FLOW_RESULTS)/3_place.odb
 flow-final-check: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=detailed \
 		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+# Clock arrival at the port registers of each edge, on the final database with its extracted parasitics, at both
+# corners. PORT_CLOCK_SKEW_PS sets a bar when given.
+PORT_CLOCK_SKEW_PS ?=
+flow-port-clock: $(FLOW_RESULTS)/6_final.odb
+	for corner in slow fast; do \
+		$(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+			CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=$$corner CHECK_SKEW_PS=$(PORT_CLOCK_SKEW_PS) \
+			CHECK_REPORT=$(FLOW_REPORTS)/port_clock_$$corner.txt \
+			$(FLOW_OPENROAD) -log $(FLOW_BUILD)/port_clock_$$corner.log scripts/port_clock.tcl || exit 1; \
+	done
 
 flow-release-check: $(FLOW_RESULTS)/1_synth.odb
 	scripts/check_release.sh $(FLOW_PLATFORM) $(FLOW_RESULTS)/1_2_yosys.v \
