@@ -94,3 +94,11 @@ Icarus Verilog, KLayout, and Rumur for the protocol models (`apt-get install rum
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, microarchitecture, design review, integration notes |
 | `runs/` | run table and records |
+
+## Full pass (run R05)
+
+The flow now runs from RTL to GDS (`make final`, then `make signoff` for every check). Run R05 (commit c4aacb1)
+routed with no global-route overflow, no detailed-route violations and no antenna violations. core_clk setup at SS
+reads -17.5 ps (TNS -25.3 ps, five scheduler clock-gate enables) on the flow's own extraction. The full sign-off
+run on this database has not finished yet, so its verdict, DRC, LVS, IR and per-corner figures are open, and
+RTL freeze is not yet declared. See runs/r05_first_full_pass.
