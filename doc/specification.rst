@@ -746,19 +746,22 @@ identity and that every tag and token has come back.
      - the 12-cycle bound on every uncontended hit, with and without payload traffic
    * - ``+test=window``
      - back-to-back hits to one set (bypass hazards), repeats, merges, unions over 256 bytes, allocation order, epoch
-       laps with one hit per 16 KB record at a fixed offset
+       laps with one hit per 16 KB record at a fixed offset, ticks that expire the ways of every set in both epoch
+       parities
    * - ``+test=ring``
      - back-to-back same-bank spans at full payload rate, a full queue and tracker with old offsets, widening under
-       load
+       load, the older of two queued spans widened with spans queued ahead of and between them
    * - ``+test=groups``
      - credits, group limits, limit 0 written mid-traffic, engine enables
    * - ``+test=verdicts``
      - verdicts out of order, report back-pressure, repeated reports
    * - ``+test=ahb``
-     - every register, word and non-word accesses, error responses
+     - every register, word and non-word accesses, error responses, writes to every read-only word and to an
+       unmapped word of every index, which change no register
    * - ``+test=core_reset``
      - core reset alone mid-traffic with the engine and prefilter models reset too, verdicts and credits during
-       reset, the shortest pulse, a hit and a beat in the first cycle after it
+       reset, the shortest pulse, a hit and a beat in the first cycle after it, the shortest pulse at each point of
+       a write crossing to the core side, and the release in test mode two edges early
    * - ``+test=fab_reset``
      - fab reset alone during accesses, the shortest pulses on each side, an AHB access in the first cycle after it
    * - ``+test=errors``

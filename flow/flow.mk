@@ -16,6 +16,8 @@ FLOW_CTS_IN = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/confi
 	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc
 FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
 FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
+FLOW_ECO_IN = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk \
+	flow/config_route.mk flow/eco.tcl
 FLOW_FINISH_IN = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
 	flow/final_pre.tcl
 
@@ -47,14 +49,16 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_GRT_IN) flow-force
 	$(call flow_stamp,$(FLOW_GRT_IN))
 $(FLOW_STAMPS)/route.sha: $(FLOW_ROUTE_IN) flow-force
 	$(call flow_stamp,$(FLOW_ROUTE_IN))
+$(FLOW_STAMPS)/eco.sha: $(FLOW_ECO_IN) flow-force
+	$(call flow_stamp,$(FLOW_ECO_IN))
 $(FLOW_STAMPS)/finish.sha: $(FLOW_FINISH_IN) flow-force
 	$(call flow_stamp,$(FLOW_FINISH_IN))
 
 # STAGES
 # Each stage leaves its database in FLOW_RESULTS: 1_synth, 2_1 to 2_4 and 2_floorplan, 3_1 to 3_3 (global
 # placement), 3_4 (repair) and 3_5 with 3_place (detailed placement), 4_cts (clock tree and repair), 5_1_grt
-# (global route and repair), 5_route (detailed route and fill cells), 6_final (density fill, final netlist and
-# GDS).
+# (global route and repair), 5_3_fillcell (detailed route and fill cells), 5_route (the ECO of flow/eco.tcl),
+# 6_final (density fill, final netlist and GDS).
 $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc &: $(FLOW_STAMPS)/synth.sha
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -73,19 +77,26 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_STAMPS)/grt.sha
 	$(FLOW_ORFS_LATE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/route.sha
-	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha
+	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell
+
+# ECO: threshold-voltage swaps on the routed block, which change no wire (flow/eco.tcl). It writes 5_route.odb,
+# which the finish stage reads, and its list of swaps in 5_4_eco.rpt.
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.sha
+	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v &: $(FLOW_STAMPS)/finish.sha
 	$(FLOW_ORFS_LATE) do-finish do-gds
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-clean
+.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-clean views
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -133,6 +144,40 @@ flow-release-check: $(FLOW_RESULTS)/1_synth.odb
 flow-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_placed.png QT_QPA_PLATFORM=offscreen \
 		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/image.log flow/image.tcl
+
+# The routed block at 0.4 um a pixel, cut to a 64-colour palette (ImageMagick's convert) so that it can be
+# committed as a small picture.
+flow-image-routed: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_routed_full.png IMAGE_RESOLUTION=0.4 \
+		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/image_routed.log flow/image.tcl
+	convert $(FLOW_BUILD)/oban_rcd_routed_full.png -colors 64 PNG8:$(FLOW_BUILD)/oban_rcd_routed.png
+
+# HAND-OFF VIEWS
+VIEWS_DIR ?= build/handoff
+VIEWS_FILES = oban_rcd.gds oban_rcd.lef oban_rcd_slow.lib oban_rcd_fast.lib oban_rcd.v oban_rcd.spef \
+	oban_rcd_func.sdc oban_rcd_shift.sdc
+VIEWS_ENV = VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	VIEWS_SDC=constraints/oban_rcd_func.sdc PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM)
+
+# The finish stage writes the extracted parasitics beside the final database.
+$(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.odb ;
+
+# Each timing model is written in an openroad session of its own, with only its corner's Liberty loaded.
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES) MANIFEST.txt)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/oban_rcd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/oban_rcd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/oban_rcd.spef
+	cp constraints/oban_rcd_func.sdc constraints/oban_rcd_shift.sdc $(VIEWS_DIR)/
+	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIB=$(VIEWS_DIR)/oban_rcd_slow.lib VIEWS_LEF=$(VIEWS_DIR)/oban_rcd.lef \
+		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_slow.log flow/views.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIB=$(VIEWS_DIR)/oban_rcd_fast.lib VIEWS_LEF= \
+		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_fast.log flow/views.tcl
+	cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
+		if [ ! -s $$file ]; then echo "views: $(VIEWS_DIR)/$$file is missing or empty" >&2; exit 1; fi; \
+	done
+	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > MANIFEST.txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

@@ -1,4 +1,4 @@
-# Usage: IMAGE_ODB=placed.odb IMAGE_PNG=out.png openroad -exit flow/image.tcl
+# Usage: IMAGE_ODB=placed.odb IMAGE_PNG=out.png [IMAGE_RESOLUTION=um per pixel, 0.25 by default] openroad -exit flow/image.tcl
 if {![gui::enabled]} {
   read_db $::env(IMAGE_ODB)
   gui::show "source [info script]" false
@@ -18,5 +18,9 @@ if {![gui::enabled]} {
     }
     incr group
   }
-  save_image -resolution 0.25 $::env(IMAGE_PNG)
+  if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
+  } else {
+    save_image -resolution 0.25 $::env(IMAGE_PNG)
+  }
 }

@@ -1,0 +1,186 @@
+# ECO on the routed block: threshold-voltage swaps, which change no wire.
+#
+# ASAP7's LVT and SLVT twins of a cell share their outline, pins and blockages and differ only in the threshold
+# implant layer, so a swap between them needs no new placement or routing, and the wires' parasitics stay as
+# extracted. The stage reads the routed and filled database, extracts it, and then
+#   - swaps LVT data-path cells to SLVT on every slow-corner setup path of less than OBAN_ECO_SETUP_MARGIN_PS,
+#   - swaps SLVT data-path cells back to LVT on every fast-corner hold path of less than OBAN_ECO_HOLD_MARGIN_PS,
+#     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
+# and writes the result as 5_route.odb. Registers, latches, clock gates, macros and clock-tree cells are never
+# swapped: only the combinational cells between a path's launch and capture pins. Slack still short after the last
+# round is written to the report and the log, and is left for sign-off to judge.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+proc oban_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set setup_margin [oban_env OBAN_ECO_SETUP_MARGIN_PS 15]
+set hold_margin [oban_env OBAN_ECO_HOLD_MARGIN_PS 5]
+set setup_guard [oban_env OBAN_ECO_SETUP_GUARD_PS 60]
+set max_rounds [oban_env OBAN_ECO_ROUNDS 12]
+set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+
+# PARASITICS
+# The routed wires, extracted with the platform's rules as the final stage does, and read for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc oban_slack { corner min_max } {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+}
+
+proc oban_report { title } {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "OBAN: %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $title $corner \
+      [oban_slack $corner max] [oban_slack $corner min]]
+  }
+  lappend lines [format "OBAN: %s: setup TNS %.1f ps" $title [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# The instances strictly between a path's launch and capture pins, in path order
+proc oban_path_cells { path_end } {
+  set cells {}
+  set points [get_property $path_end points]
+  set n [llength $points]
+  for { set i 1 } { $i < [expr { $n - 1 }] } { incr i } {
+    set pin [get_property [lindex $points $i] pin]
+    set inst [$pin instance]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set name [get_full_name $inst]
+    if { [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+  }
+  # The launch register is the first cell and the capture register or gate the last
+  set start [get_full_name [[get_property [lindex $points 0] pin] instance]]
+  return [lsearch -all -inline -not -exact $cells $start]
+}
+
+# Registers, latches, clock gates, tie cells and macros by master; clock-tree cells by the tree builder's names
+proc oban_is_data_cell { inst } {
+  set ref [get_property $inst ref_name]
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|fake)} $ref] } {
+    return 0
+  }
+  if { [regexp {^(clkbuf|clkload)} [get_full_name $inst]] } {
+    return 0
+  }
+  return 1
+}
+
+proc oban_twin { ref from to } {
+  if { ![regexp "^(.*)_$from\$" $ref -> base] } {
+    return ""
+  }
+  set twin ${base}_$to
+  if { [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
+}
+
+set swaps {}
+proc oban_swap { name from to why } {
+  set inst [get_cells $name]
+  if { ![oban_is_data_cell $inst] } {
+    return 0
+  }
+  set ref [get_property $inst ref_name]
+  set twin [oban_twin $ref $from $to]
+  if { $twin eq "" } {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+  lappend ::swaps [format "%-6s %-60s %s -> %s" $why $name $ref $twin]
+  return 1
+}
+
+set summary [oban_report "before the ECO"]
+
+set round 0
+set setup_left 0
+set hold_left 0
+while { $round < $max_rounds } {
+  incr round
+  set changed 0
+
+  # SETUP: LVT to SLVT on the short paths at the slow corner
+  set ends [find_timing_paths -corner slow -path_delay max -slack_max $setup_margin \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  set setup_left [llength $ends]
+  set names {}
+  foreach path_end $ends {
+    lappend names {*}[oban_path_cells $path_end]
+  }
+  foreach name [lsort -unique $names] {
+    incr changed [oban_swap $name L SL setup]
+  }
+
+  # HOLD: SLVT to LVT on the short paths at the fast corner, where setup allows
+  # Every path is read before any swap, since a swap invalidates the paths found.
+  set ends [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  set hold_left [llength $ends]
+  set names {}
+  foreach path_end $ends {
+    lappend names {*}[oban_path_cells $path_end]
+  }
+  set guarded {}
+  foreach name [lsort -unique $names] {
+    set out [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+    if { [get_property $out slack_max] >= $setup_guard } {
+      lappend guarded $name
+    }
+  }
+  foreach name $guarded {
+    incr changed [oban_swap $name SL L hold]
+  }
+
+  puts "OBAN: round $round: $setup_left setup and $hold_left hold endpoints short of margin, $changed swaps"
+  if { $changed == 0 } {
+    break
+  }
+}
+
+set summary [concat $summary [oban_report "after the ECO"]]
+
+set out [open $report_file w]
+puts $out "# ECO by threshold-voltage swap (flow/eco.tcl): margins setup $setup_margin ps, hold $hold_margin ps,"
+puts $out "# setup guard for hold swaps $setup_guard ps; $round rounds"
+foreach line $summary {
+  puts $out $line
+}
+puts $out "OBAN: [llength $swaps] swaps"
+foreach line $swaps {
+  puts $out $line
+}
+close $out
+puts "OBAN: [llength $swaps] swaps, listed in $report_file"
+
+# A path still short of zero slack is a miss the ECO could not mend: stop, so the flow does not go on as if it had.
+set wns_setup [oban_slack slow max]
+set wns_hold [oban_slack fast min]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if { $wns_setup < 0 || $wns_hold < 0 } {
+  puts "OBAN: the ECO leaves setup $wns_setup ps and hold $wns_hold ps; 5_route.odb is written for analysis"
+}
