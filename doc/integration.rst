@@ -9,37 +9,53 @@ ports is in "Oban-RCD interface", and the plan and its margins in "Oban-RCD spec
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools, starting at the routed database. The
-figures are entered when the first full sign-off run gives them, from its report and the run table in runs/.
+``make views`` builds the views from the flow's routed database (``6_final``) into ``build/handoff/`` and lists
+them with their SHA-256 in ``MANIFEST.txt`` there. It fails when a view is missing or empty. The figures are entered
+when the first full sign-off run gives them, from its report and the run table in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 54 32
+   :widths: 20 50 30
 
    * - view
-     - contents
+     - contents and source
      - figures
-   * - GDS
-     - the routed block, in which ``fakeregfile_128x64`` and ``fakeram7_256x256`` are empty references, because the
-       kit has no layout of them, and the memory release fills them at chip assembly
+   * - GDS (``oban_rcd.gds``)
+     - the flow's final GDS, copied. ``fakeregfile_128x64`` and ``fakeram7_256x256`` are empty references in it,
+       because the kit has no layout of them, and the memory release fills them at chip assembly.
      - die size: to be measured
-   * - abstract LEF
-     - outline, signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on M8 and M9, obstructions on M1 to
-       M7 over the whole block
+   * - abstract LEF (``oban_rcd.lef``)
+     - written from the final database by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It holds the
+       outline, the signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on the M8 and M9 straps, and an
+       obstruction over the block's shapes on every layer from M1 to M9 and on the threshold-voltage implant layers.
      - 838 signal pins, size: to be measured
-   * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner, written from the routed database with
-       extracted parasitics, one corner per session, from an SDC without the clock port's driving cell
+   * - Liberty (``oban_rcd_slow.lib``, ``oban_rcd_fast.lib``)
+     - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF), written by OpenROAD's
+       ``write_timing_model`` in flow/views.tcl, as described below
      - clock insertion delay, port arcs: to be measured
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
+   * - netlist (``oban_rcd.v``)
+     - the flow's final Verilog netlist with the scan chains stitched, copied
      - cells: to be measured
-   * - SPEF
-     - parasitics extracted by the sign-off run at each corner
+   * - SPEF (``oban_rcd.spef``)
+     - the parasitics that the flow's finish stage extracted with OpenRCX, copied
      - none
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes, with the port budgets below
+   * - SDC (``oban_rcd_func.sdc``, ``oban_rcd_shift.sdc``)
+     - the block's constraints for the ``func`` and ``shift`` modes, copied from constraints/, with the port budgets
+       below
      - none
+
+Each timing model is written in an openroad session of its own, which loads only that corner's Liberty: the ASAP7
+LVT and SLVT libraries at SS or at FF, and the typical views of the two macros. With both corners loaded in one
+session, the fast model would get the slow corner's clock-to-output delays. The session reads the final database,
+its SPEF and the ``func`` constraints with propagated clocks.
+
+The ``set_driving_cell`` line is removed from the ``func`` constraints as they are read, because
+``write_timing_model`` keeps a port's driving cell. The delay of the buffer on each clock port would otherwise be
+counted into every arc. The tool sets the port delays, loads and derates of the constraints aside, so the model holds the block
+alone, and the top level applies its own derates. It gives setup and hold of each input against its clock, clock to
+output tables over the output load, and the insertion delay of each clock (``min_clock_tree_path`` and
+``max_clock_tree_path``). ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs, nor has the
+unread ``ahb_htrans[0]``. ``VDD`` and ``VSS`` appear in the model as input pins without arcs.
 
 Every port arc of the timing model starts or ends at a port register, so no arc rests on the macros' typical-only
 views.

@@ -37,7 +37,12 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # SIGN-OFF
-step signoff signoff run signoff/oban_rcd.toml -j "$jobs" --out "$out/report"
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run signoff/oban_rcd.toml -j "$jobs" "${record[@]}" --out "$out/report"
 
 # OWN CHECKS
 step scan env SCAN_BUILD="$out/scan" tests/scan/run.sh "$results/6_final.odb" "$results/scan_chains.txt"

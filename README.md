@@ -76,6 +76,7 @@ Icarus Verilog, KLayout, and Rumur for the protocol models (`apt-get install rum
 | `make scan` | scan shift simulation through every chain of the placed netlist (about five minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and its checks |
+| `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files) and their SHA-256 in `MANIFEST.txt` |
 
 `build/` is a scratch folder; link it to a cache folder if you like. CI starts from an empty one.
 
