@@ -96,7 +96,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-clean views
+.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clean views
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -151,6 +151,12 @@ flow-image-routed: $(FLOW_RESULTS)/6_final.odb
 	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_routed_full.png IMAGE_RESOLUTION=0.4 \
 		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/image_routed.log flow/image.tcl
 	convert $(FLOW_BUILD)/oban_rcd_routed_full.png -colors 64 PNG8:$(FLOW_BUILD)/oban_rcd_routed.png
+
+# Global-route congestion of the routed block's 5_1_grt database, as a heat map over all routing layers.
+flow-congestion: $(FLOW_RESULTS)/5_1_grt.odb
+	IMAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_congestion_full.png \
+		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/congestion.log flow/congestion.tcl
+	convert $(FLOW_BUILD)/oban_rcd_congestion_full.png -resize 50% -colors 64 PNG8:$(FLOW_BUILD)/oban_rcd_congestion.png
 
 # HAND-OFF VIEWS
 VIEWS_DIR ?= build/handoff
