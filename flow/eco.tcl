@@ -2,7 +2,7 @@
 #
 # ASAP7's LVT and SLVT twins of a cell share their outline, pins and blockages and differ only in the threshold
 # implant layer, so a swap between them needs no new placement or routing, and the wires' parasitics stay as
-# extracted. The stage reads the routed and filled database, extracts it, and then
+# extracted. The stage reads the routed and filled database and its extracted parasitics, and then
 #   - swaps LVT data-path cells to SLVT on every slow-corner setup path of less than OBAN_ECO_SETUP_MARGIN_PS,
 #   - swaps SLVT data-path cells back to LVT on every fast-corner hold path of less than OBAN_ECO_HOLD_MARGIN_PS,
 #     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
@@ -28,12 +28,8 @@ set max_rounds [oban_env OBAN_ECO_ROUNDS 12]
 set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 
 # PARASITICS
-# The routed wires, extracted with the platform's rules as the final stage does, and read for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routed wires, extracted with the platform's rules by flow/eco_extract.tcl, read for each corner.
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
