@@ -67,3 +67,23 @@ Runs that stopped before a stage leave its columns empty. The record of each run
      -
      -
      - r04_scan_shift.rst
+   * - R05
+     - c95b454
+     - GDS (sign-off run not finished)
+     - -17.5
+     - -25.3
+     - +9.7 (after the tree)
+     - 0
+     - 0 (router)
+     - 18,622 with macros, 54%
+     - r05_first_full_pass/README.rst
+   * - R06
+     - c95b454
+     - make signoff (SIGNOFF FAIL, 23 of 28 checks pass)
+     - -1.4 (after ECO)
+     - -1.4
+     - -3.6 (FF)
+     - 0
+     - 0 (R06b; R06 had 20,495 DRC markers from the ECO)
+     - 12,253 cells, 58.8% with macros
+     - r06_signoff/README.rst
