@@ -446,7 +446,8 @@ A core reset alone:
 because the engines and the prefilter hold spans, credits and ring offsets that are only valid with this block's state.
 
 A fabric reset alone resets the AHB-Lite slave and its side of the bridge. ``ahb_hreadyout`` is high and
-``ahb_hresp`` low from the first ``fab_clk`` edge after ``fab_rst_n`` falls until it rises. An access that the core side has already taken completes there
+``ahb_hresp`` low from the first ``fab_clk`` edge after ``fab_rst_n`` falls until it rises. As the AHB-Lite reset
+rules give, the slave expects ``ahb_htrans`` IDLE and ``ahb_hready`` high while ``fab_rst_n`` is low. An access that the core side has already taken completes there
 intact, and its response is dropped. An access in the first cycle after ``fab_rst_n`` rises is taken and served.
 After a reset of either side, the bridge starts a new access only when it sees the other side idle, so a reset of one
 side never leaves the handshake out of step.

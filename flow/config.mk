@@ -34,6 +34,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(OBAN_ROOT)/flow/floorplan.tcl
+# Frozen with the RTL: run R06's 484 rows give a core of 263.52 x 130.68 um in a die of 265.68 x 132.84 um.
+export OBAN_CORE_ROWS = 484
 export FOOTPRINT_TCL = $(OBAN_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(OBAN_ROOT)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(OBAN_ROOT)/flow/macros.tcl

@@ -34,6 +34,7 @@ module oban_ahb (
   logic        take;
   logic        taken;        // address phase taken at the last edge
   logic [3:1]  early;        // address phase taken in reset, one to three edges ago
+  logic        early_open;   // data phase of such an address phase still open
   logic        pending;
   logic        legal;
   logic [11:0] addr;
@@ -64,6 +65,10 @@ module oban_ahb (
   // DATA PHASE
   assign pending = taken || early[2] || early[3];
   assign legal = (size == 3'd2) && (addr[1:0] == 2'b00);
+
+  // The early flags are random for two edges after power-up, so they count only while HREADY is low. In reset the bus
+  // holds HREADY high, except in the data phase that an early address phase has opened.
+  assign early_open = (early[1] || early[2]) && !ahb_hready;
 
   always_comb begin
     state_next = state;
@@ -107,7 +112,7 @@ module oban_ahb (
   // and it is high otherwise, because a data phase cut by the reset is abandoned and the bus is idle.
   always_ff @(posedge clk) begin
     if (!rst_n || (state_next == IDLE)) begin
-      ahb_hreadyout <= !(take || early[1] || early[2]);
+      ahb_hreadyout <= !(take || early_open);
     end else begin
       ahb_hreadyout <= (state_next == ERROR_LAST) || (state_next == OKAY_LAST);
     end
