@@ -51,3 +51,6 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(OBAN_ROOT)/flow/global_place.tcl
 export POST_RESIZE_TCL = $(OBAN_ROOT)/flow/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
+# Sign-off read scan-enable leaves 34 to 59 ps over the 320 ps slew limit after the flow's repair
+# (run R06), so repair leaves a fifth of every slew limit spare.
+export SLEW_MARGIN = 20

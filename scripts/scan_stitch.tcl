@@ -125,12 +125,37 @@ proc tie_output {port qn_net} {
     set target [[$driver getInst] findITerm A]
     set net [$target getNet]
   }
+
+  # PORT BUFFER
+  # Where the tie cell drove the port directly, the port would meet the last flop's QN with no buffer between, so
+  # a buffer is added on a new net to the port. It goes in the top row below the pin, and detailed placement
+  # legalizes it.
+  set buffered 0
+  if {$target eq $bterm} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name [string map {\[ _ \] {}} $port]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set target [$buffer findITerm A]
+
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    $buffer setLocation $x [expr {[$core yMax] - [$master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set buffered 1
+  }
+
   $target disconnect
   $target connect $qn_net
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
   }
+  return $buffered
 }
 
 proc output_net {flop} {
@@ -160,7 +185,9 @@ foreach order $chains {
     puts $listing "$chain $position [$flop getName]"
     incr position
   }
-  tie_output "scan_out\[$chain\]" $net
+  if {[tie_output "scan_out\[$chain\]" $net]} {
+    utl::report "Scan stitch: buffer added at scan_out\[$chain\]"
+  }
   utl::report "Scan stitch: chain $chain on $clock, [llength $order] flops"
   incr chain
 }
