@@ -723,6 +723,15 @@ bench:
   apart because each crosses the AHB bridge.
 * When a widen lands on the span picked in the same cycle, the pick wins and the new span takes its own entry.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 58a1c23. Run R06 built the RTL of c95b454 from synthesis to GDS, and the frozen commit
+adds only the one change that R06 called for (``ahb_hreadyout`` at power-up, see "Oban-RCD interface"). R06's
+floorplan is frozen with it through ``OBAN_CORE_ROWS`` = 484: a die of 265.68 x 132.84 um (35,293 um2) and a core
+of 263.52 x 130.68 um, inset 1.08 um on every side, at 58.8% utilization with the macros after routing. Changes
+after the freeze are made as ECOs on the routed database.
+
 The window model leaves out a second flow and rule pair, more than one queue entry and more than one set, which ran
 past five minutes. Two pairs matter only through the equality compare, which the window unit bench covers.
 "model/NOTES.rst" lists the cuts, the runs and the broken copies that each check was seen to fail on.
