@@ -17,8 +17,8 @@ tracker east, signal wiring over the units' colours.
 The design is **not signed off**. `make signoff` has run end to end once (run R06, flow commit cd13c23 after its ECO
 fix, RTL of c95b454): `signoff run` gives SIGNOFF FAIL with 23 checks passing and 5 failing, and the project's own
 eight checks pass. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 58a1c23,
-which adds one fix that R06 called for (HREADYOUT at power-up) together with the flow fixes for R06's other misses;
-that commit has not yet been through layout. Figures below come from run R06 unless another run is named.
+which adds the one fix that R06 called for (HREADYOUT at power-up). Neither it nor the flow fixes for R06's other
+misses (3dc1a4c) has been through layout yet. Figures below come from run R06 unless another run is named.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -55,8 +55,8 @@ that commit has not yet been through layout. Figures below come from run R06 unl
 - Gate-level simulation from random starts fails at power-up on R06's netlists (HREADYOUT low in the first two
   `fab_clk` edges of reset). The fix is in the frozen RTL and passes gatesim on its own synthesized netlist only.
 - Setup, hold, clock-pin slew, scan-enable slew, seven unbuffered `scan_out` ports and IR drop, as listed in
-  `signoff/pending`. The frozen commit carries fixes for all but the clock-pin slew and the IR drop; they need the
-  next full run.
+  `signoff/pending`. Commit 3dc1a4c carries flow fixes for all but the clock-pin slew and the IR drop; they need
+  the next full run.
 - Hand-off views from a routed database, and their figures in doc/integration.rst.
 - Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
   seen at the ports within the interface's open edge around a tick; the bench runs them and the window unit bench
