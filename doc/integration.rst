@@ -10,8 +10,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the flow's routed database (``6_final``) into ``build/handoff/`` and lists
-them with their SHA-256 in ``MANIFEST.txt`` there. It fails when a view is missing or empty. The figures are entered
-when the first full sign-off run gives them, from its report and the run table in runs/.
+them with their SHA-256 in ``MANIFEST.txt`` there. It fails when a view is missing or empty. The figures
+below come from ``make views`` on run R06's final database (flow commit cd13c23), which took 96 s at 2 threads. The
+views of the frozen RTL follow its first full run. The SPEF holds the flow's one extraction corner, so the fast
+model is timed on the same wire parasitics as the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +25,20 @@ when the first full sign-off run gives them, from its report and the run table i
    * - GDS (``oban_rcd.gds``)
      - the flow's final GDS, copied. ``fakeregfile_128x64`` and ``fakeram7_256x256`` are empty references in it,
        because the kit has no layout of them, and the memory release fills them at chip assembly.
-     - die size: to be measured
+     - die 265.68 x 132.84 um, 122 MB
    * - abstract LEF (``oban_rcd.lef``)
      - written from the final database by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It holds the
        outline, the signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on the M8 and M9 straps, and an
        obstruction over the block's shapes on every layer from M1 to M9 and on the threshold-voltage implant layers.
-     - 838 signal pins, size: to be measured
+     - ``SIZE 265.68 BY 132.84``, 838 signal pins and ``VDD``, ``VSS``
    * - Liberty (``oban_rcd_slow.lib``, ``oban_rcd_fast.lib``)
      - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF), written by OpenROAD's
        ``write_timing_model`` in flow/views.tcl, as described below
-     - clock insertion delay, port arcs: to be measured
+     - clock tree path, slow: ``core_clk`` 338 to 425 ps, ``fab_clk`` 113 to 136 ps; fast: 191 to 262 ps and 74
+       to 86 ps
    * - netlist (``oban_rcd.v``)
      - the flow's final Verilog netlist with the scan chains stitched, copied
-     - cells: to be measured
+     - 92,239 cells, 70,383 of them logic, and the ten macros
    * - SPEF (``oban_rcd.spef``)
      - the parasitics that the flow's finish stage extracted with OpenRCX, copied
      - none

@@ -45,8 +45,8 @@ misses (3dc1a4c) has been through layout yet. Figures below come from run R06 un
 - The top-level bench (twelve runs) passes on the RTL and catches 30 of 30 mutants and 20 of 20 in control logic;
   coverage is full and runs in CI.
 - Both Murphi models pass (`make model`, outside CI). Every unit bench and the four-state reset run pass.
-- The flow from RTL to GDS, with scan, clock trees, an ECO stage and the hand-off views (`make views`, tried on
-  the placed and clock-tree databases only).
+- The flow from RTL to GDS, with scan, clock trees, an ECO stage and the hand-off views (`make views`, written once
+  from run R06's final database; figures in doc/integration.rst).
 - Run R06: routing, DRC, LVS, crossings, equivalence, the RTL match, power, port budgets and exceptions pass in
   sign-off; the scan shift simulation flushes all 16 chains of the final netlist.
 
@@ -57,7 +57,7 @@ misses (3dc1a4c) has been through layout yet. Figures below come from run R06 un
 - Setup, hold, clock-pin slew, scan-enable slew, seven unbuffered `scan_out` ports and IR drop, as listed in
   `signoff/pending`. Commit 3dc1a4c carries flow fixes for all but the clock-pin slew and the IR drop; they need
   the next full run.
-- Hand-off views from a routed database, and their figures in doc/integration.rst.
+- Hand-off views of the frozen RTL, which follow its first full run.
 - Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
   seen at the ports within the interface's open edge around a tick; the bench runs them and the window unit bench
   checks the copies directly.
