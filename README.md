@@ -18,7 +18,7 @@ The design is **not signed off**. `make signoff` has run end to end once (run R0
 fix, RTL of c95b454): `signoff run` gives SIGNOFF FAIL with 23 checks passing and 5 failing, and the project's own
 eight checks pass. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 58a1c23,
 which adds the one fix that R06 called for (HREADYOUT at power-up). Neither it nor the flow fixes for R06's other
-misses (3dc1a4c) has been through layout yet. Figures below come from run R06 unless another run is named.
+misses (6260be9) has been through layout yet. Figures below come from run R06 unless another run is named.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -55,7 +55,7 @@ misses (3dc1a4c) has been through layout yet. Figures below come from run R06 un
 - Gate-level simulation from random starts fails at power-up on R06's netlists (HREADYOUT low in the first two
   `fab_clk` edges of reset). The fix is in the frozen RTL and passes gatesim on its own synthesized netlist only.
 - Setup, hold, clock-pin slew, scan-enable slew, seven unbuffered `scan_out` ports and IR drop, as listed in
-  `signoff/pending`. Commit 3dc1a4c carries flow fixes for all but the clock-pin slew and the IR drop; they need
+  `signoff/pending`. Commit 6260be9 carries flow fixes for all but the clock-pin slew and the IR drop; they need
   the next full run.
 - Hand-off views of the frozen RTL, which follow its first full run.
 - Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
