@@ -9,10 +9,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(OBAN_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(OBAN_ROOT)/flow/cts_post.tcl
-# The constraints add 8 ps of hold uncertainty. With 10 ps of repair margin beyond it, two input paths still missed
-# hold by 3.6 ps at the fast corner after routing (run R06), so the flow repairs hold to 20 ps and setup to 20 ps
-# beyond the constraints at every stage from the tree on.
-export HOLD_SLACK_MARGIN = 20
+# The constraints add 8 ps of hold uncertainty; the flow repairs hold to 10 ps beyond it at every stage. A 20 ps
+# margin cost 22,010 hold buffers by global route, mostly on scan QN to SI paths, against 5,397 after the tree with
+# 10 ps (run R06), so the two pay_data misses of R06 (-3.6 ps at FF) are left to the routed ECO. Setup is repaired
+# to 20 ps beyond the constraints from the tree on.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
 # FINISH

@@ -163,10 +163,16 @@ Causes and fixes for the next run
   counts from the mean clock arrival (405 ps), which leaves about 600 ps for a reset tree of BUFx2 stages at
   fanouts up to 76. flow/oban_rcd.sdc now leaves ``test_mode`` free, with the shift budget on the port itself.
 - Hold on ``pay_data``: these port registers are clocked 17 ps after the mean arrival at FF. The flow's 10 ps hold
-  margin was spent by routing, so the margin is raised to 20 ps, and setup gets the same.
+  margin was spent by routing. Setup is now repaired to 20 ps; for hold see the trial below.
 - Scan-enable slew: the flow's estimate kept these pins under the limit, so repair now keeps 20% slew margin.
 - scan_out ports without a buffer: the stitch replaced the tie cell of seven ports that drove them directly.
 - Clock slew behind the span gates and the IR drop over the window regfiles have no fix in hand yet.
+
+A trial of these fixes with the frozen RTL ran through global route outside this record, before the ``test_mode``
+hold exception was added. On placement parasitics at SS, the shift reset paths passed with +46.6 ps and func
+setup and hold with +8.3 and +7.8 ps, and all 16 ``scan_out`` ports had a buffer. The 20 ps hold margin, however,
+cost 22,010 hold buffers by global route, mostly on scan QN to SI paths, against 81,550 cells at placement. The hold
+margin is back at 10 ps, and the two ``pay_data`` hold misses are left to an ECO on the routed block.
 
 Not run
 -------
