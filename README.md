@@ -55,8 +55,9 @@ misses (6260be9) has been through layout yet. Figures below come from run R06 un
 - Gate-level simulation from random starts fails at power-up on R06's netlists (HREADYOUT low in the first two
   `fab_clk` edges of reset). The fix is in the frozen RTL and passes gatesim on its own synthesized netlist only.
 - Setup, hold, clock-pin slew, scan-enable slew, seven unbuffered `scan_out` ports and IR drop, as listed in
-  `signoff/pending`. Commit 6260be9 carries flow fixes for all but the clock-pin slew and the IR drop; they need
-  the next full run.
+  `signoff/pending`. Commits 6260be9 and a78e7df carry flow fixes for the shift reset paths, setup, scan-enable slew and
+  the `scan_out` buffers; they need the next full run. The two hold misses are left to a hold ECO, and the clock-pin
+  slew and the IR drop have no fix yet.
 - Hand-off views of the frozen RTL, which follow its first full run.
 - Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
   seen at the ports within the interface's open edge around a tick; the bench runs them and the window unit bench
