@@ -1,3 +1,9 @@
+# CLOCK LEAVES
+# Leaf nets longer than 20 um or with more than 12 loads are cut, each part with its own copy of the leaf buffer
+# (scripts/clock_split.tcl), before the port budgets are read from the tree and before the scan chains are
+# reordered by leaf.
+source [file join $::env(OBAN_ROOT) scripts clock_split.tcl]
+
 # PORT BUDGETS
 # The port delays are set at the mean arrival of each clock at its port registers, which exists only once the
 # tree is built, so the flow constraints are read again with the tree in place.

@@ -13,7 +13,8 @@ FLOW_GLOBAL_IN = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc
 	flow/global_place.tcl scripts/scan_stitch.tcl scripts/scan_clock.tcl
 FLOW_PLACE_IN = $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/orfs.mk flow/repair_place.tcl
 FLOW_CTS_IN = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
-	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc
+	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc scripts/clock_split.tcl \
+	scripts/scan_restitch.tcl
 FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
 	flow/grt_pre.tcl
 FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
