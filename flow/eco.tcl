@@ -6,8 +6,8 @@
 #   - swaps LVT data-path cells to SLVT on every slow-corner setup path of less than OBAN_ECO_SETUP_MARGIN_PS,
 #   - swaps SLVT data-path cells back to LVT on every fast-corner hold path of less than OBAN_ECO_HOLD_MARGIN_PS,
 #     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
-#   - buffers every fast-corner hold endpoint still short of that margin, under the same guard, and routes the
-#     buffers incrementally (flow/eco_hold.tcl),
+#   - when OBAN_ECO_HOLD_CHAIN is above 0, buffers every fast-corner hold endpoint still short of that margin,
+#     under the same guard, and routes the buffers incrementally (flow/eco_hold.tcl),
 # and writes the result as 5_route.odb. Registers, latches, clock gates, macros and clock-tree cells are never
 # swapped: only the combinational cells between a path's launch and capture pins. Slack still short after the last
 # round is written to the report and the log, and is left for sign-off to judge.

@@ -1,5 +1,9 @@
 set hold_buffer [oban_env OBAN_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L]
-set hold_chain [oban_env OBAN_ECO_HOLD_CHAIN 4]
+# BUFFER PASSES
+# Off by default. On a copy of run R07's routed block, 15 buffers led the router to rework the whole block (2,560
+# and then 2,496 violations after two passes, 32 GB) and it was stopped after 65 min. OBAN_ECO_HOLD_CHAIN=4 turns
+# the passes on where a hold miss is left after the swaps.
+set hold_chain [oban_env OBAN_ECO_HOLD_CHAIN 0]
 set route_tries [oban_env OBAN_ECO_ROUTE_TRIES 3]
 set block [ord::get_db_block]
 
