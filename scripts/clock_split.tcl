@@ -17,10 +17,11 @@
 # Detailed placement, which follows repair in the clock tree stage, legalizes the new buffers; the supplies are
 # joined there by global_connect.
 
+# The flow sources this file inside a proc, so the limits that the procs read are kept in the global namespace.
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set split_span [expr {[info exists ::env(OBAN_CLOCK_SPAN_UM)] ? $::env(OBAN_CLOCK_SPAN_UM) : 20.0}]
-set split_loads [expr {[info exists ::env(OBAN_CLOCK_LOADS)] ? $::env(OBAN_CLOCK_LOADS) : 12}]
+set ::split_dbu [$block getDefUnits]
+set ::split_span [expr {[info exists ::env(OBAN_CLOCK_SPAN_UM)] ? $::env(OBAN_CLOCK_SPAN_UM) : 20.0}]
+set ::split_loads [expr {[info exists ::env(OBAN_CLOCK_LOADS)] ? $::env(OBAN_CLOCK_LOADS) : 12}]
 
 proc split_driver {net} {
   foreach iterm [$net getITerms] {
@@ -57,9 +58,8 @@ proc split_span_of {loads} {
 }
 
 proc split_groups {loads} {
-  global dbu split_span split_loads
   lassign [split_span_of $loads] w h
-  if {[llength $loads] <= $split_loads && ($w + $h) <= $split_span * $dbu} {
+  if {[llength $loads] <= $::split_loads && ($w + $h) <= $::split_span * $::split_dbu} {
     return [list $loads]
   }
   set axis [expr {$w >= $h ? 1 : 2}]
@@ -148,4 +148,4 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 if {$cut != 0} {
   utl::error FLW 951 "Clock split: a leaf net was cut again in a second pass"
 }
-puts "OBAN: clock split: $split_nets nets cut, $split_count buffers added (span $split_span um, $split_loads loads)"
+puts "OBAN: clock split: $split_nets nets cut, $split_count buffers added (span $::split_span um, $::split_loads loads)"
