@@ -87,6 +87,22 @@ proc split_place {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
+# A leaf buffer that the tree builder left more than OBAN_CLOCK_OFFSET_UM from the centre of its loads moves there.
+# In a first trial one BUFx8 sat 60 um east of its 11 registers, and its wire alone gave them 70 ps.
+set ::split_offset [expr {[info exists ::env(OBAN_CLOCK_OFFSET_UM)] ? $::env(OBAN_CLOCK_OFFSET_UM) : 10.0}]
+set ::split_moved 0
+proc split_recentre {inst loads} {
+  set centre [split_centre $loads]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+  if {$offset > $::split_offset * $::split_dbu} {
+    split_place $inst $centre
+    incr ::split_moved
+  }
+}
+
 set split_count 0
 set split_nets 0
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -116,6 +132,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set groups [split_groups $loads]
     if {[llength $groups] < 2} {
+      split_recentre $inst $loads
       continue
     }
     set input [[$inst findITerm A] getNet]
@@ -148,4 +165,55 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 if {$cut != 0} {
   utl::error FLW 951 "Clock split: a leaf net was cut again in a second pass"
 }
-puts "OBAN: clock split: $split_nets nets cut, $split_count buffers added (span $::split_span um, $::split_loads loads)"
+puts "OBAN: clock split: $split_nets nets cut, $split_count buffers added (span $::split_span um, $::split_loads loads),\
+  $::split_moved leaf buffers moved to their loads (over $::split_offset um away)"
+
+# TRUNK LEVELS
+# A net above the leaves whose loads still span more than OBAN_CLOCK_TRUNK_UM gets one more level: its loads are
+# grouped as above, and each group gets a new buffer at its centre, driven by the net's driver. The tree builder
+# stops its H-tree when a branch holds 15 sinks or fewer, so one buffer could feed 14 leaf buffers over 50 x 35 um,
+# and its far loads' input slew was estimated at 460 ps at TT. Every load of such a net passes the new level, so
+# the registers below it stay balanced among themselves.
+set ::split_trunk [expr {[info exists ::env(OBAN_CLOCK_TRUNK_UM)] ? $::env(OBAN_CLOCK_TRUNK_UM) : 45.0}]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set trunk_count 0
+set trunk_nets 0
+foreach net [$block getNets] {
+  set driver [split_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set loads [split_loads_of $net]
+  set trunk 0
+  foreach load $loads {
+    if {[string match clkbuf* [[[lindex $load 0] getInst] getName]]} {
+      set trunk 1
+      break
+    }
+  }
+  lassign [split_span_of $loads] w h
+  if {!$trunk || [llength $loads] < 2 || ($w + $h) <= $::split_trunk * $::split_dbu} {
+    continue
+  }
+  incr trunk_nets
+  foreach group [split_groups $loads] {
+    incr trunk_count
+    set level [odb::dbInst_create $block $trunk_master "clkbuf_trunk_$trunk_count"]
+    set level_net [odb::dbNet_create $block "clknet_trunk_$trunk_count"]
+    $level_net setSigType CLOCK
+    [$level findITerm A] connect $net
+    [$level findITerm Y] connect $level_net
+    split_place $level [split_centre $group]
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $level_net
+    }
+  }
+}
+puts "OBAN: clock trunk levels: $trunk_nets nets over $::split_trunk um, $trunk_count buffers added"
+
