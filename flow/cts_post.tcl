@@ -1,8 +1,7 @@
 # CLOCK LEAVES
 # Leaf nets longer than 20 um or with more than 12 loads are cut, each part with its own copy of the leaf buffer,
-# leaf buffers far from their loads move to them, and nets above the leaves that span over 45 um get one more level
-# (scripts/clock_split.tcl), before the port budgets are read from the tree and before the scan chains are
-# reordered by leaf.
+# and leaf buffers far from their loads move to them (scripts/clock_split.tcl), before the port budgets are read
+# from the tree and before the scan chains are reordered by leaf.
 source [file join $::env(OBAN_ROOT) scripts clock_split.tcl]
 
 # PORT BUDGETS

@@ -103,7 +103,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clean views \
+.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clock-slew flow-clean views \
 	views-check views-check-faults
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -165,6 +165,13 @@ flow-congestion: $(FLOW_RESULTS)/5_1_grt.odb
 	IMAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_congestion_full.png \
 		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/congestion.log flow/congestion.tcl
 	convert $(FLOW_BUILD)/oban_rcd_congestion_full.png -resize 50% -colors 64 PNG8:$(FLOW_BUILD)/oban_rcd_congestion.png
+
+# Clock-pin slew at TT on the tree and after global route, with estimated wires; a report, not a check.
+flow-clock-slew: $(FLOW_RESULTS)/5_1_grt.odb
+	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb CHECK_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+		$(FLOW_OPENROAD) -log $(FLOW_BUILD)/clock_slew_cts.log scripts/clock_slew.tcl
+	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) CHECK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CHECK_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+		CHECK_PARASITICS=global_routing $(FLOW_OPENROAD) -log $(FLOW_BUILD)/clock_slew_grt.log scripts/clock_slew.tcl
 
 # HAND-OFF VIEWS
 VIEWS_DIR ?= build/handoff
