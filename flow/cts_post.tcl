@@ -1,5 +1,5 @@
 # CLOCK LEAVES
-# Leaf nets longer than 20 um or with more than 12 loads are cut, each part with its own copy of the leaf buffer,
+# Leaf nets longer than 30 um or with more than 16 loads are cut, each part with its own copy of the leaf buffer,
 # and leaf buffers far from their loads move to them (scripts/clock_split.tcl), before the port budgets are read
 # from the tree and before the scan chains are reordered by leaf.
 source [file join $::env(OBAN_ROOT) scripts clock_split.tcl]

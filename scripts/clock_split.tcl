@@ -6,6 +6,10 @@
 # span can't meet the limit with any buffer at its root. The tree builder clusters the sinks of gated clocks by
 # the buffer's load only, and its H-tree leaves reached 40 to 100 um.
 #
+# The limits (30 um, 16 loads) were chosen at the tree: cut at 20 um and 12 loads, 485 nets took 697 copies and
+# the setup TNS before repair rose from 16.8 to 30.6 ns; at 30 um and 16 loads, 141 nets took 233 copies, TNS was
+# 25.6 ns, and no register clock pin was estimated over 60 ps at TT (scripts/clock_slew.tcl).
+#
 # What: every leaf net (driven by a tree buffer, clkbuf_*, with no tree buffer among its loads) whose loads span
 # more than OBAN_CLOCK_SPAN_UM (half perimeter of the loads' pins) or that has more than OBAN_CLOCK_LOADS loads
 # is cut into groups by recursive median bisection along the longer side, until each group meets both. The driver
@@ -13,15 +17,16 @@
 # its centre, whose input joins the driver's input net. A copy sits at the same depth of the tree as the driver,
 # so the tree keeps its levels; the net above gains a load for each copy, within the leaf's old span. Nets above
 # the leaves are not cut: a cut there moves the long wire one level up, and at the top onto the clock port's
-# net. Their wires are the tree builder's, estimated with sign-off's clock wire resistance (flow/cts_pre.tcl).
+# net. An extra level on long nets above the leaves was tried and dropped, since it stacked up to four buffers on
+# one branch of core_clk_regs and left 361 ps of setup skew.
 # Detailed placement, which follows repair in the clock tree stage, legalizes the new buffers; the supplies are
 # joined there by global_connect.
 
 # The flow sources this file inside a proc, so the limits that the procs read are kept in the global namespace.
 set block [ord::get_db_block]
 set ::split_dbu [$block getDefUnits]
-set ::split_span [expr {[info exists ::env(OBAN_CLOCK_SPAN_UM)] ? $::env(OBAN_CLOCK_SPAN_UM) : 20.0}]
-set ::split_loads [expr {[info exists ::env(OBAN_CLOCK_LOADS)] ? $::env(OBAN_CLOCK_LOADS) : 12}]
+set ::split_span [expr {[info exists ::env(OBAN_CLOCK_SPAN_UM)] ? $::env(OBAN_CLOCK_SPAN_UM) : 30.0}]
+set ::split_loads [expr {[info exists ::env(OBAN_CLOCK_LOADS)] ? $::env(OBAN_CLOCK_LOADS) : 16}]
 
 proc split_driver {net} {
   foreach iterm [$net getITerms] {
