@@ -53,11 +53,20 @@ its SPEF and the ``func`` constraints with propagated clocks.
 
 The ``set_driving_cell`` line is removed from the ``func`` constraints as they are read, because
 ``write_timing_model`` keeps a port's driving cell. The delay of the buffer on each clock port would otherwise be
-counted into every arc. The tool sets the port delays, loads and derates of the constraints aside, so the model holds the block
-alone, and the top level applies its own derates. It gives setup and hold of each input against its clock, clock to
-output tables over the output load, and the insertion delay of each clock (``min_clock_tree_path`` and
+counted into every arc. The tool sets the port delays and derates of the constraints aside, so the model holds the
+block alone, and the top level applies its own derates. It gives setup and hold of each input against its clock,
+clock to output tables over the output load, and the insertion delay of each clock (``min_clock_tree_path`` and
 ``max_clock_tree_path``). ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs, nor has the
 unread ``ahb_htrans[0]``. ``VDD`` and ``VSS`` appear in the model as input pins without arcs.
+
+``write_timing_model`` takes every clock-to-output table from the late arrival at the port, which in the fast
+view would read hold at the top level too well. The fast session therefore lowers each clock-to-output table by
+its port's late less early arrival, measured in the same session without derates, and it reads the constraints
+without their ``set_load`` lines too: with the port load in place the fast model still read output hold 4.6 to
+7.0 ps better than the block, and without it 0.1 to 3.4 ps worse (R07's database). The slow session keeps the load,
+with which its model reads output setup 6.2 to 10.3 ps worse than the block, against 5.2 to 8.7 ps better without
+it. The step stops and deletes the Liberty if any port's arc, arrival or table can't be read. The output
+transition tables stay those of the late path.
 
 Every port arc of the timing model starts or ends at a port register, so no arc rests on the macros' typical-only
 views.

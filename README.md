@@ -62,9 +62,10 @@ named. Commit dbba6d8 after the run reorders the scan chains by clock leaf; it w
   scheduler span gates); with R07's clock wires on M4 to M7 and SLVT tree buffers the worst pin moved to a gated
   leaf that the tree builder clustered by load and not by distance. Fixes not yet run: BUFx12-only leaves and a split of long leaf nets after the
   tree (runs/r07_closure).
-- The fast timing model reads hold at every output 9.9 to 21.4 ps better than the block's own timing, so the views
-  check fails that item: `write_timing_model` writes clock-to-output tables from the late path only. Until that is
-  mended the fast Liberty is optimistic for hold at the top level.
+- The fast timing model's clock-to-output tables are lowered to the early arrival in flow/views.tcl, because
+  `write_timing_model` writes them from the late path only; on R07's database the views check then passes every
+  item (fast output hold 0.1 to 3.4 ps worse than the block, slow output setup 6.2 to 10.3 ps worse). The output
+  transition tables are still those of the late path.
 - The ECO stage's hold-buffer round (flow/eco_hold.tcl) has not finished a run: on a copy of R07's routed database
   it placed 15 buffers, and the router then reworked the whole block and was stopped with 2,496 violations after
   its second pass. R07 passed hold at sign-off without it. The scan order by clock leaf (dbba6d8) has been judged
