@@ -97,6 +97,7 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 | `make flow-ci` | the flow through global placement and its checks |
 | `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about four hours at 8 threads, two and a quarter of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN=4` lets the ECO stage add hold buffers (off by default, see the open items) |
 | `make flow-image-routed`, `make flow-congestion` | the routed picture and the global-route congestion map |
+| `make flow-clock-slew` | the register clock-pin slew at TT on the clock tree and global-route databases, with estimated wires (a report for judging a tree before routing, not a check) |
 | `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), their SHA-256 in `MANIFEST.txt`, then `make views-check` |
 | `make views-check`, `make views-check-faults` | the own check of the views, and the same check on two bad copies, which it must fail |
 
