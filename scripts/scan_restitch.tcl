@@ -30,7 +30,9 @@ close $stream
 
 # NETS AT THE CHAIN ENDS
 # The first flop's SI net comes from scan_in. The last flop's QN reaches scan_out through buffers; the input pin
-# of the buffer next to the flop moves to the new last flop.
+# that moves to the new last flop is that of the buffer nearest the flop whose output feeds only the way to the
+# port. A buffer on that way that also drives other loads (a repair buffer that took part of the flop's fanout)
+# stays on the old last flop, since those loads are the flop's function, not its scan path.
 proc restitch_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -40,26 +42,81 @@ proc restitch_driver {net} {
   return ""
 }
 
+proc restitch_fanout {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc restitch_out_pin {port last} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   set load ""
+  set shared 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [restitch_driver $net]
     if {$driver eq ""} {
       break
     }
+    if {[restitch_fanout $net] != 1} {
+      set shared 1
+    }
     set inst [$driver getInst]
     if {$inst eq $last} {
+      if {$load eq ""} {
+        utl::error FLW 945 "Scan restitch: $port shares its net with other loads up to the port"
+      }
       return $load
     }
     if {![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
-    set load [$inst findITerm A]
-    set net [$load getNet]
+    if {!$shared} {
+      set load [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
   }
   utl::error FLW 941 "Scan restitch: $port is not reached from [$last getName] through buffers"
+}
+
+# The loads that a flop drives through buffers, other than scan inputs and scan_out ports: its function, which a
+# restitch must leave as it was.
+proc restitch_function_loads {flop} {
+  set loads {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        lappend loads "port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads "[$inst getName] $pin"
+      }
+    }
+  }
+  return [lsort $loads]
 }
 
 proc restitch_qn_net {flop} {
@@ -155,6 +212,12 @@ proc restitch_links {flops} {
 
 # RECONNECT
 set restitch_removed 0
+set function_before [dict create]
+dict for {chain flops} $chains {
+  foreach flop $flops {
+    dict set function_before [$flop getName] [restitch_function_loads $flop]
+  }
+}
 set listing_out [file join $::env(RESULTS_DIR) scan_chains_cts.txt]
 set stream [open $listing_out w]
 puts $stream "# chain position instance; each stage shifts SI to QN, inverted"
@@ -195,4 +258,17 @@ dict for {chain flops} $chains {
   utl::report "Scan restitch: chain $chain, [llength $order] flops on $leaves clock leaves"
 }
 close $stream
+
+# Every chain flop must drive the same functional loads as before, through buffers or not.
+set changed {}
+dict for {chain flops} $chains {
+  foreach flop $flops {
+    if {[restitch_function_loads $flop] ne [dict get $function_before [$flop getName]]} {
+      lappend changed [$flop getName]
+    }
+  }
+}
+if {[llength $changed] > 0} {
+  utl::error FLW 944 "Scan restitch: [llength $changed] flops drive other functional loads than before: [lrange $changed 0 4]"
+}
 utl::report "Scan restitch: links between clock leaves $before before, $after after; $restitch_removed buffers removed"
