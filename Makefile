@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oban_rcd.toml
 CI_OUT := build/ci
 JOBS ?= 8
 
-.PHONY: all test bench mutants early release-check unit xprop model scan latency signoff clean
+.PHONY: all test bench mutants early release-check unit xprop model scan latency signoff signoff-release clean
 all: place
 
 include flow/flow.mk
@@ -44,6 +44,10 @@ latency:
 # The whole block from a clean checkout to GDS, then every sign-off check and the project's own checks.
 signoff:
 	scripts/signoff.sh build/signoff-full
+
+# The release bars on the same build, after make signoff: nothing may be open, and every fault, the long ones too.
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --release --out build/signoff-release
 
 # CI
 # The landing suite: function with mutants, the flow through global placement with its checks, the early

@@ -247,9 +247,11 @@ the M8 and M9 mesh, where the cluster grid connects.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location in the layout. No chain changes clock, and every stage inverts,
-because the scan flop has only an inverted output. Shift runs both clocks at 100 MHz with ``scan_en`` and
-``test_mode`` high, and every scan port has 4.0 ns of the 10 ns period. In functional operation ``scan_en`` and
+The block has 16 scan chains, stitched by location at placement and put in order by clock leaf once the clock tree
+is built (``scripts/scan_restitch.tcl``), so that each chain keeps its flops and ports and the flops of one leaf
+follow each other. No chain changes clock, and every stage inverts, because the scan flop has only an inverted
+output. Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` high, and every scan port has 4.0 ns of
+the 10 ns period. In functional operation ``scan_en`` and
 ``test_mode`` must be held low. The lengths below are those of run R07's stitched netlist.
 
 .. list-table::
@@ -281,9 +283,11 @@ serves both corners with sign-off's 10% derate.
 Not signed off
 --------------
 
-Sign-off of run R07 leaves one item open, in ``signoff/pending``: the clock-pin slew at TT is 129.2 ps against
-60 ps on 89 register clock pins, the worst on a leaf of the window's bypass1 clock gate. The views check fails one
-item: the fast model reads hold at every output 9.9 to 21.4 ps better than the block's own timing, because
-``write_timing_model`` writes its clock-to-output tables from the late path only. The top level should allow that
-much hold margin at this block's outputs until the fast view is mended.
-
+The block is not signed off, and these notes still give the views of run R07, the last run whose final netlist is
+the design. Run R08 closes the clock-pin slew (31.4 ps at TT against 60, no pin over) and takes the hold buffers
+from 10,715 to 4,479, but its final netlist is not the design: the scan restitch after the clock tree gave the
+functional loads of ``u_bridge.csr_addr[4]`` and ``u_scheduler.group_count[0][103]`` to other flops, so sign-off's
+equivalence, RTL and gate-level checks fail and its power and IR checks have no figure. The restitch is mended and
+checks itself from commit 267ed77, which has not yet been through a full run. R08 also misses hold at FF by 7.0 ps
+on one scan link inside the block; no port is involved. Each item is a row of ``signoff/pending``. No view of R08
+is handed off, and the figures here are to be renewed from the run that signs off.

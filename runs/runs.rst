@@ -109,3 +109,14 @@ the tree in R06). The record of each run is beside this table.
      - 12,142, 58.4% of the core with the macros
      - 10,715 in the final netlist
      - r07_closure/README.rst
+   * - R08
+     - 58a1c23 (frozen)
+     - make signoff (SIGNOFF FAIL, 23 checks pass; the final netlist is not the design, restitch fault)
+     - +28.8
+     - 0
+     - -7.0 (FF, one scan link)
+     - 0
+     - 0
+     - 11,736
+     - 4,479 in the final netlist
+     - r08_closure/README.rst

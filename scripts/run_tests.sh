@@ -28,6 +28,8 @@ step function make mutants
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make flow-ci
 step early make early
+step restitch tests/scan/restitch.sh build/flow/results/asap7/oban_rcd/base/3_3_place_gp.odb \
+  build/flow/results/asap7/oban_rcd/base/scan_chains.txt
 step release make release-check
 
 for name in "${failures[@]}"; do

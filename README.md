@@ -7,69 +7,77 @@ engines to the east. Verdicts come back out of order and matches leave as 64-bit
 the fabric clock sets limits and enables and reads counters. It is one flat block, `oban_rcd`, in ASAP7 at 900 MHz
 (SS, 0.63 V, 100 C), with ten SRAM macros on a memory release without the 256x64 SRAM.
 
-![Routed layout (run R07)](runs/oban_rcd_routed.png)
+![Routed layout (run R08)](runs/oban_rcd_routed.png)
 
-The picture is the routed block of run R07: window macros west, ring macros in the middle, queue, scheduler and
+The picture is the routed block of run R08: window macros west, ring macros in the middle, queue, scheduler and
 tracker east, signal wiring over the units' colours.
 
 ## Status
 
-The design is **not signed off**. Run R07 (`make signoff` on the frozen RTL of 58a1c23; flow at commit 99e6127,
-with the ECO stage's hold-buffer round switched off by `OBAN_ECO_HOLD_CHAIN=0`) gives SIGNOFF FAIL: 24 checks pass,
-and the four that fail do so only because every miss of run R06 under `signoff/pending` now passes. Once those rows
-are removed, one miss is left: the clock-pin slew at TT (129.2 ps against 60 on 89 pins), the one row of
-`signoff/pending`. The project's own seven checks pass. Figures below come from run R07 unless another run is
-named. Commit dbba6d8 after the run reorders the scan chains by clock leaf; it was judged through global route only.
+The design is **not signed off**, and release 1.0 has not been made. Run R08 (`SIGNOFF_RECORD=1 make signoff` from a
+clean checkout of commit a3ff245 at 8 threads, on the frozen RTL of 58a1c23) gives `SIGNOFF FAIL oban_rcd (not
+signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, slack`. The clock-pin slew, open since R06, passes
+(31.4 ps at TT against 60). Five failures come from one fault of the flow: the scan restitch after the clock tree
+gave the functional loads of two flops (`u_bridge.csr_addr[4]`, 40 pins, and `u_scheduler.group_count[0][103]`, 7
+pins) to other flops, so the final netlist is not the design. Commit 267ed77 mends the restitch and makes it check
+every chain flop's loads; that has not yet been through a full run. The sixth is hold at FF, -7.0 ps on one scan
+link. Each is a row of `signoff/pending`. The project's own seven checks pass. Figures below come from run R08
+(runs/r08_closure) unless another run is named; R07's figures stand for the IR drop and power, which R08 could not
+measure.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +19.5 ps func SS, +63.6 ps shift SS; hold +0.9 ps at FF | R07 |
-| fabric clock 500 MHz | passes at every corner | R07 |
+| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +28.8 ps func SS, +47.5 ps shift SS; **hold -7.0 ps at FF on one scan link (open)** | R08 |
+| fabric clock 500 MHz | passes at every corner | R08 |
 | hit acceptance 100% | 100% | bench `test=workload` |
 | payload beat acceptance 100% | 100% | bench `test=workload` |
 | ring reads per hit (sustained workload) | 0.477 (0.239 bank 0, 0.238 bank 1) | bench `test=workload` |
 | first dispatch beat at most 12 cycles after an uncontended hit | 11 cycles | bench `test=latency`, `make latency` |
-| size, planned 75,000 cells (sign-off's bar 112,500) | 76,330 cells at synthesis (69,949 without buffers and ties), 90,436 placed with taps, fill and buffers | R07 |
-| die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um, 58.4% after routing | R07 |
-| SLVT at most 32% of cells | 10.8% | R07 |
-| port-register skew within 5% of the period | 40.2 ps core_clk, 8.7 ps fab_clk, at SS (limit 55.6 ps) | R07 |
-| clock-pin slew at most 60 ps | **129.2 ps on 89 pins (open)** | R07 |
-| static IR drop 3% per rail | VDD 1.96%, VSS 1.71% | R07 |
-| routing, DRC, LVS, antennas | clean | R07 |
-| gate-level simulation from four starts, both netlists | passes | R07 |
-| no 256x64 reference in any flow input or netlist | passes | R07 |
+| size, planned 75,000 cells (sign-off's bar 112,500) | 76,330 cells at synthesis, 84,425 in the final netlist with taps, fill and buffers | R08 |
+| die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | R08 |
+| SLVT at most 32% of cells | passes (own check) | R08 |
+| port-register skew within 5% of the period | 40.8 ps core_clk, 8.0 ps fab_clk, at SS (limit 55.6 ps) | R08 |
+| clock-pin slew at most 60 ps | 31.4 ps, no pin over | R08 |
+| static IR drop 3% per rail | VDD 1.96%, VSS 1.71% in R07; **not measured in R08 (open)** | R07 |
+| final netlist equal to the synthesized netlist and the RTL | **fails (open): restitch fault, mended in 267ed77** | R08 |
+| routing, DRC, LVS, antennas | clean | R08 |
+| gate-level simulation from four starts, both netlists | synthesized passes; **final fails (open), same cause** | R08 |
+| no 256x64 reference in any flow input or netlist | passes | R08 |
 | coverage 90% of lines and branches | 877 of 877 lines, 325 of 325 branches | CI |
 
 ### Closed
 
 - Full RTL, one module per file, with the macros, clock gates and synchronizers behind wrappers. RTL freeze at
   58a1c23, floorplan frozen at 484 rows (`OBAN_CORE_ROWS`).
-- The top-level bench (twelve runs) passes on the RTL and on both netlists from four starts, and catches 30 of 30
-  mutants and 20 of 20 in control logic; coverage is full and runs in CI.
+- The top-level bench (twelve runs) passes on the RTL and on the synthesized netlist from four starts, and catches 30
+  of 30 mutants and 20 of 20 in control logic; coverage is full and runs in CI.
 - Both Murphi models pass (`make model`, outside CI). Every unit bench and the four-state reset run pass.
-- Run R07 passes timing in both modes at SS, TT and FF, IR drop, electrical rules, routing, DRC, LVS, crossings,
-  equivalence, power, port budgets and skew, the size and outline goals, and its own checks (scan shift through all
-  16 chains of the final netlist, four-state reset, Vt mix, floorplan, port clock, release check, latency bound).
+- Clock-pin slew: the leaf clock nets are cut by span and load after the tree (`scripts/clock_split.tcl`); R08 has
+  no register clock pin over 60 ps at TT (129.2 ps on 89 pins in R07, 78.1 ps on 42 in R06).
+- Hold buffers: the scan chains are put in order by clock leaf after the tree; 4,479 hold buffers in R08's final
+  netlist against 10,715 in R07's.
+- Run R08 passes setup in both modes at every corner, hold at SS and TT, electrical rules, routing, DRC, crossings,
+  port budgets and skew, clocks, the size and outline goals, and its own checks (scan shift through all 16 chains of
+  the final netlist, four-state reset, Vt mix, floorplan, port clock, release check, latency bound). IR drop passed
+  in R07 (1.96%).
 - Sign-off's faults check shows each own check failing on a planted fault (256x64 abstract in a flow input, two more
-  window stages, a cut scan link, an unreset intake counter).
+  window stages, a cut scan link, an unreset intake counter, and from 267ed77 the restitch's old end-pin rule).
 - `make views` writes the hand-off views and checks them (LEF size and pins, Liberty arcs, a one-instance wrapper
-  against the block's own port timing); `make views-check-faults` shows that check failing on two bad copies.
+  against the block's own port timing); on R07's database it passes every item, and `make views-check-faults` shows
+  it failing on two bad copies. It has not been run on R08, whose netlist is not the design.
 
 ### Open
 
-- Clock-pin slew at TT: 89 register clock pins over 60 ps, the worst 129.2 ps on a leaf of the window's bypass1
-  clock gate, where one BUFx8 drives 22 registers spread over 78 um. R06 missed it elsewhere (78.1 ps behind the
-  scheduler span gates); with R07's clock wires on M4 to M7 and SLVT tree buffers the worst pin moved to a gated
-  leaf that the tree builder clustered by load and not by distance. Fixes not yet run: BUFx12-only leaves and a split of long leaf nets after the
-  tree (runs/r07_closure).
-- The fast timing model's clock-to-output tables are lowered to the early arrival in flow/views.tcl, because
-  `write_timing_model` writes them from the late path only; on R07's database the views check then passes every
-  item (fast output hold 0.1 to 3.4 ps worse than the block, slow output setup 6.2 to 10.3 ps worse). The output
-  transition tables are still those of the late path.
-- The ECO stage's hold-buffer round (flow/eco_hold.tcl) has not finished a run: on a copy of R07's routed database
-  it placed 15 buffers, and the router then reworked the whole block and was stopped with 2,496 violations after
-  its second pass. R07 passed hold at sign-off without it. The scan order by clock leaf (dbba6d8) has been judged
-  through global route only.
+- The final netlist of R08 is not the design (equiv, rtl, gatesim; power and IR have no figure): the restitch fault
+  above. Commit 267ed77 mends it; `tests/scan/restitch.sh` passes on R08's placed database with the mend and stops
+  (FLW-0944) with the old end-pin rule. A full run is needed (about four hours at 8 threads).
+- Hold at FF: -7.0 ps on the scan link `u_replay.write_data_b0[29]` to `u_scheduler.g_entry[5].span_q[9]/SI`, the
+  only endpoint of 25,711 that misses. The ECO stage's hold-buffer round (flow/eco_hold.tcl) would mend it but is
+  off, since its detailed route reworks the whole block (an hour or more; runs/r07_closure).
+- Release 1.0: the views, the release run and the integration notes' figures wait for a final database whose
+  netlist is the design. doc/integration.rst still gives R07's figures.
+- The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
+  clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
   latency fault plants two.
 - Two window model counterexamples (the tick and the re-enable clear reaching the registered read data) cannot be
@@ -95,7 +103,8 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 | `make scan` | scan shift simulation through every chain of the placed netlist (about five minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and its checks |
-| `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about four hours at 8 threads, two and a quarter of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN=4` lets the ECO stage add hold buffers (off by default, see the open items) |
+| `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about three hours at 8 threads, two of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN=4` lets the ECO stage add hold buffers (off by default, see the open items) |
+| `make signoff-release` | `signoff run --release` on the same build, after `make signoff`: nothing may be open |
 | `make flow-image-routed`, `make flow-congestion` | the routed picture and the global-route congestion map |
 | `make flow-clock-slew` | the register clock-pin slew at TT on the clock tree and global-route databases, with estimated wires (a report for judging a tree before routing, not a check) |
 | `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), their SHA-256 in `MANIFEST.txt`, then `make views-check` |
@@ -121,6 +130,13 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 
 ## Runs
 
-runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R07
-(runs/r07_closure) is the closure run of the frozen RTL, with each class of R06's misses before and after, the trials
-of the feed model and of the scan order by clock leaf, and the congestion map.
+runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R08
+(runs/r08_closure) is the latest closure run: the clock-pin slew closed on its third attempt, with the trials that
+chose the leaf split, the restitch fault that failed it and its mend, and the congestion map. Run R07
+(runs/r07_closure) has the feed-model and scan-order trials.
+
+From a clean clone at a3ff245 with an empty HOME, on 4 threads beside run R08: `make unit` (54 s), `make xprop`,
+`make bench` (222 s), `make model` (269 s, with Rumur installed), `make place` (12 min), `make scan`, `make early`,
+`make release-check` and `make flow-ci` each passed, and `.ci/run` passed in 22 minutes. The later stage targets,
+`make signoff` and the pictures ran in the clean checkout of run R08. `make latency` reads the last sign-off run's
+report, so it runs only after `make signoff`.
