@@ -179,6 +179,22 @@ Hold buffers
 The scan order by clock leaf, judged at global route in the R07 record, took the hold buffers in the final netlist
 from 10,715 to 4,479. The restitch gave 2,288 links between clock leaves, against 8,777 in the placement's order.
 
+After the run
+-------------
+
+- ``signoff run --only faults`` on R08's build at 267ed77: 5 of 5 faults caught, the restitch's old end-pin rule
+  among them (FLW-0944).
+- The clock tree stage again, at 267ed77, from R08's placed database in a copy of its build, at 6 threads: the
+  restitch's own check passed, with the same 2,288 links between clock leaves and the same slack before and after
+  repair (-193.6 and -64.0 ps, then -2.6 and +6.3 ps). Every input pin and output port was traced back through
+  buffers to its source in the placed database and in the new tree database: apart from repair's pin swaps and
+  clones, the only sources that changed are those of four scan_out ports (chains 8 to 11), which now show their
+  chains' new last flops, and the 47 pins that R08 had moved keep their flops.
+- Global route after that tree, same copy: the same figures as R08 (735,872 um, no overflow; setup +18.7 ps and
+  hold +10.0 ps after repair, 210 hold buffers). The flow's hold repair there reads every endpoint at least 10 ps
+  above zero with estimated wires, where sign-off, after detailed routing and extraction, reads -7.0 ps on one scan
+  link; that link's wire after routing was not read.
+
 Not run
 -------
 

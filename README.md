@@ -137,6 +137,7 @@ chose the leaf split, the restitch fault that failed it and its mend, and the co
 
 From a clean clone at a3ff245 with an empty HOME, on 4 threads beside run R08: `make unit` (54 s), `make xprop`,
 `make bench` (222 s), `make model` (269 s, with Rumur installed), `make place` (12 min), `make scan`, `make early`,
-`make release-check` and `make flow-ci` each passed, and `.ci/run` passed in 22 minutes. The later stage targets,
+`make release-check` and `make flow-ci` each passed. `.ci/run` passed from a clean clone of 9e42358 with an empty
+HOME in 20 minutes (5 of 5 steps), beside a clock tree and global route trial at 6 threads. The later stage targets,
 `make signoff` and the pictures ran in the clean checkout of run R08. `make latency` reads the last sign-off run's
 report, so it runs only after `make signoff`.
