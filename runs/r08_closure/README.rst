@@ -55,7 +55,15 @@ it stops with FLW-0944 on four flops. The mend has not been through a full run.
 
 The sixth failure is hold at FF, -7.0 ps on one of 25,711 endpoints in both modes: the scan link
 ``u_replay.write_data_b0[29]`` QN to ``u_scheduler.g_entry[5].span_q[9]/SI``. The ECO stage's hold-buffer round,
-which would mend it on the routed database, is off.
+which would mend it on the routed database, is off. Sign-off's path (func, FF): the link joins two gated trees, the
+replay's write gate and span gate 5 of the scheduler, whose branches part below ``clkbuf_1_1_0_core_clk``. The
+launch clock arrives at 220.7 ps and the capture clock at 264.9 ps, since the capture branch carries five delay
+buffers that the tree builder added; clock to QN is 39.8 ps and the wire 0.5 ps, and with 8.0 ps of uncertainty and
+5.6 ps of library hold the link misses by 7.0 ps. Global route's repair, with estimated wires, read every hold
+endpoint at +10.0 ps or better, so the routed clock wires moved this pair by about 17 ps. Two ways are open: the
+ECO round, with its detailed route confined to the changed nets, or, in the restitch, an order of the leaves in each
+chain from the latest clock arrival to the earliest, so that no link between leaves is a hold risk (its cost in
+scan wire is to be judged at global route).
 
 .. list-table::
    :header-rows: 1
