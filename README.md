@@ -35,7 +35,7 @@ measure.
 | first dispatch beat at most 12 cycles after an uncontended hit | 11 cycles | bench `test=latency`, `make latency` |
 | size, planned 75,000 cells (sign-off's bar 112,500) | 76,330 cells at synthesis, 84,425 in the final netlist with taps, fill and buffers | R08 |
 | die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | R08 |
-| SLVT at most 32% of cells | passes (own check) | R08 |
+| SLVT at most 32% of cells | 11.8% (9,951 of 84,425 cells) | R08 |
 | port-register skew within 5% of the period | 40.8 ps core_clk, 8.0 ps fab_clk, at SS (limit 55.6 ps) | R08 |
 | clock-pin slew at most 60 ps | 31.4 ps, no pin over | R08 |
 | static IR drop 3% per rail | VDD 1.96%, VSS 1.71% in R07; **not measured in R08 (open)** | R07 |
