@@ -6,15 +6,32 @@
 #   - swaps LVT data-path cells to SLVT on every slow-corner setup path of less than OBAN_ECO_SETUP_MARGIN_PS,
 #   - swaps SLVT data-path cells back to LVT on every fast-corner hold path of less than OBAN_ECO_HOLD_MARGIN_PS,
 #     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
+#   - when those swaps leave a fast-corner hold path short of that margin, swaps its launch register and its LVT
+#     data-path cells to RVT, under the same guard (the RVT step below),
 #   - when OBAN_ECO_HOLD_CHAIN is above 0, buffers every fast-corner hold endpoint still short of that margin,
 #     under the same guard, and routes the buffers incrementally (flow/eco_hold.tcl),
 # and writes the result as 5_route.odb. Registers, latches, clock gates, macros and clock-tree cells are never
-# swapped: only the combinational cells between a path's launch and capture pins. Slack still short after the last
-# round is written to the report and the log, and is left for sign-off to judge.
+# swapped, except that the RVT step may swap the register that launches a short hold path; latches, clock gates,
+# macros and clock-tree cells are never swapped. Slack still short after the last round is written to the report and
+# the log, and is left for sign-off to judge.
+#
+# The stage and every later one load the RVT views as well (flow/config_eco.mk); the stages before it never see
+# them, so that synthesis, the tree and repair are as before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# RVT CELL VIEWS
+# The routed database holds the LVT and SLVT cell views that the stages before this one read. The RVT views are
+# added to it for the swaps below; their Liberty files come from flow/config_eco.mk.
+set rvt_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if { [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL" } {
+  read_lef $rvt_lef
+}
+if { [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] eq "NULL" || [llength [get_lib_cells -quiet */SDFHx1_ASAP7_75t_R]] == 0 } {
+  error "OBAN: the RVT cell views are not loaded (LEF $rvt_lef, Liberty from flow/config_eco.mk)"
+}
 
 proc oban_env { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -97,10 +114,15 @@ proc oban_twin { ref from to } {
   return $twin
 }
 
+# Flip-flops only: the RVT step's launch registers. Latches, clock gates and macros stay out.
+proc oban_is_flop { inst } {
+  return [regexp {^(DFF|SDF)} [get_property $inst ref_name]]
+}
+
 set swaps {}
-proc oban_swap { name from to why } {
+proc oban_swap { name from to why { allow_flop 0 } } {
   set inst [get_cells $name]
-  if { ![oban_is_data_cell $inst] } {
+  if { ![oban_is_data_cell $inst] && !($allow_flop && [oban_is_flop $inst]) } {
     return 0
   }
   set ref [get_property $inst ref_name]
@@ -118,9 +140,18 @@ set summary [oban_report "before the ECO"]
 set round 0
 set setup_left 0
 set hold_left 0
+# A swap leaves some required times stale in the incremental update: on a copy of run R08's routed block, 59 swaps
+# gave -1406.6 ps of setup slack on the scan-enable pin of a clock gate, whose 5000 ps max-delay bound had been lost,
+# where a full update and a new session give +28.8 ps. Every round and every report therefore starts from a full
+# timing update.
+proc oban_update_timing {} {
+  sta::find_timing_cmd 1
+}
+
 while { $round < $max_rounds } {
   incr round
   set changed 0
+  oban_update_timing
 
   # SETUP: LVT to SLVT on the short paths at the slow corner
   set ends [find_timing_paths -corner slow -path_delay max -slack_max $setup_margin \
@@ -135,6 +166,7 @@ while { $round < $max_rounds } {
   }
 
   # HOLD: SLVT to LVT on the short paths at the fast corner, where setup allows
+  oban_update_timing
   # Every path is read before any swap, since a swap invalidates the paths found.
   set ends [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
@@ -154,6 +186,49 @@ while { $round < $max_rounds } {
     incr changed [oban_swap $name SL L hold]
   }
 
+  # HOLD: RVT, once the swaps above have nothing left to do
+  # A hold path still short after the SLVT cells on it went back to LVT gets a slower launch: its launch register
+  # and its LVT data-path cells go to RVT, where every pin of the cell keeps the setup guard. A register is judged
+  # by its data inputs as well as its outputs, since the RVT twin's setup time is longer. A scan link from QN to SI
+  # has no cell between the registers, so the launch register is the only cell that can slow it without a wire.
+  if { $changed == 0 && $hold_left > 0 } {
+    set ends [find_timing_paths -corner fast -path_delay min -slack_max $hold_margin \
+      -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    set names {}
+    foreach path_end $ends {
+      set launch [get_property [lindex [get_property $path_end points] 0] pin]
+      set start [$launch instance]
+      if { $start ne "NULL" && [oban_is_flop $start] } {
+        lappend names [get_full_name $start]
+      }
+      lappend names {*}[oban_path_cells $path_end]
+    }
+    set guarded {}
+    foreach name [lsort -unique $names] {
+      set inst [get_cells $name]
+      set pins [get_pins -of_objects $inst -filter "direction == output"]
+      if { [oban_is_flop $inst] } {
+        foreach data_pin {D SI} {
+          lappend pins {*}[get_pins -quiet $name/$data_pin]
+        }
+      }
+      set worst 1e9
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if { $slack ne "" && $slack < $worst } {
+          set worst $slack
+        }
+      }
+      if { $worst >= $setup_guard } {
+        lappend guarded $name
+      }
+    }
+    foreach name $guarded {
+      incr changed [oban_swap $name L R hold-rvt 1]
+    }
+    puts "OBAN: round $round: RVT step, [llength $ends] hold endpoints short of margin, $changed swaps"
+  }
+
   puts "OBAN: round $round: $setup_left setup and $hold_left hold endpoints short of margin, $changed swaps"
   if { $changed == 0 } {
     break
@@ -162,6 +237,7 @@ while { $round < $max_rounds } {
 
 source [file join [file dirname [info script]] eco_hold.tcl]
 
+oban_update_timing
 set title "after the ECO"
 if { [llength $buffers] > 0 } {
   set title "after the ECO, buffered nets not extracted"

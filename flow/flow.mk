@@ -4,6 +4,10 @@ include flow/orfs.mk
 
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
+# The ECO and finish stages read flow/config_eco.mk, which adds the RVT views. It is set here and not in
+# flow/orfs.mk, which every stage lists among its inputs.
+FLOW_ORFS_ECO = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_eco.mk
+
 # STAGE INPUTS
 FLOW_SYNTH_IN = $(FLOW_RTL) constraints/oban_rcd_func.sdc flow/oban_rcd.sdc flow/config.mk flow/orfs.mk \
 	$(FLOW_PLATFORM).removed
@@ -19,9 +23,9 @@ FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk
 	flow/grt_pre.tcl
 FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
 FLOW_ECO_IN = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk \
-	flow/config_route.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_verify.tcl
+	flow/config_route.mk flow/config_eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_verify.tcl
 FLOW_FINISH_IN = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
-	flow/final_pre.tcl
+	flow/config_eco.mk flow/final_pre.tcl
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage reruns
 # only when the content of its inputs changes.
@@ -82,19 +86,19 @@ $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_STAMPS)/grt.sh
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell
 
-# ECO: threshold-voltage swaps on the routed block, then hold buffers with incremental routing where swaps fall
-# short (flow/eco.tcl). It writes 5_route.odb, which the finish stage reads, and its list of changes in
+# ECO: threshold-voltage swaps on the routed block (SLVT and LVT, then RVT for hold paths that still fall short),
+# then hold buffers with incremental routing where swaps fall short (flow/eco.tcl). It writes 5_route.odb, which the finish stage reads, and its list of changes in
 # 5_4_eco.rpt. The last session extracts the result again and adds its slack to that report. A failed check
 # removes 5_route.odb, so that the stage runs again.
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.sha
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_verify.tcl RUN_LOG_NAME_STEM=5_4_eco_verify \
+	$(FLOW_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_verify.tcl RUN_LOG_NAME_STEM=5_4_eco_verify \
 		|| { rm -f $(FLOW_RESULTS)/5_route.odb; exit 1; }
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v &: $(FLOW_STAMPS)/finish.sha
-	$(FLOW_ORFS_LATE) do-finish do-gds
+	$(FLOW_ORFS_ECO) do-finish do-gds
 
 .PHONY: cts grt route eco final
 cts: $(FLOW_RESULTS)/4_cts.odb

@@ -27,7 +27,7 @@ if {![dict exists $corner_names $corner]} {
 set libraries [setting PLATFORM_DIR]/lib/NLDM
 set kit_corner [dict get $corner_names $corner]
 set liberty_files {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]
     if {[llength $files] != 1} {

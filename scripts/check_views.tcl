@@ -83,7 +83,7 @@ proc read_kit_libraries {corner} {
   set kit_corner [dict get {slow SS fast FF} $corner]
   set libraries [setting PLATFORM_DIR]/lib/NLDM
   set files {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set found [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]
       if {[llength $found] != 1} {

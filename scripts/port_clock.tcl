@@ -48,7 +48,7 @@ if {$skew_limit ne "" && (![string is double -strict $skew_limit] || $skew_limit
 suppress_message STA 1212
 set libraries [setting PLATFORM_DIR]/lib/NLDM
 set kit_corner [dict get $corner_names $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]
     if {[llength $files] != 1} {
