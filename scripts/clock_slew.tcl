@@ -16,9 +16,12 @@ set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARAS
 # LIBERTY AT TT
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
 suppress_message STA 1212
+# The release of each library group that the flow's platform lists. The kit also holds a later SIMPLE RVT FF
+# view (250407), which the flow does not read.
+set ::oban_lib_release {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_TT_nldm_*]
+    set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_TT_nldm_[dict get $::oban_lib_release $group]*]
     if {[llength $files] != 1} {
       puts "ERROR [llength $files] libraries for $group $vt TT in $libraries"
       exit 1

@@ -48,9 +48,12 @@ if {$skew_limit ne "" && (![string is double -strict $skew_limit] || $skew_limit
 suppress_message STA 1212
 set libraries [setting PLATFORM_DIR]/lib/NLDM
 set kit_corner [dict get $corner_names $corner]
+# The release of each library group that the flow's platform lists. The kit also holds a later SIMPLE RVT FF
+# view (250407), which the flow does not read.
+set ::oban_lib_release {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]
+    set files [glob -nocomplain $libraries/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_[dict get $::oban_lib_release $group]*]
     if {[llength $files] != 1} {
       puts "FAIL [llength $files] libraries for $group $vt $kit_corner in $libraries"
       exit 1
