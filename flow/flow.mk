@@ -202,7 +202,9 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6
 	cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
 		if [ ! -s $$file ]; then echo "views: $(VIEWS_DIR)/$$file is missing or empty" >&2; exit 1; fi; \
 	done
-	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > MANIFEST.txt
+	{ echo "# oban_rcd hand-off views, commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+		cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES); } > $(VIEWS_DIR)/MANIFEST.txt.new
+	mv $(VIEWS_DIR)/MANIFEST.txt.new $(VIEWS_DIR)/MANIFEST.txt
 	$(MAKE) --no-print-directory views-check
 
 # The views against the final database, the pin rules of flow/pins.tcl and the block's own timing at each corner.

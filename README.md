@@ -107,7 +107,7 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 | `make signoff-release` | `signoff run --release` on the same build, after `make signoff`: nothing may be open |
 | `make flow-image-routed`, `make flow-congestion` | the routed picture and the global-route congestion map |
 | `make flow-clock-slew` | the register clock-pin slew at TT on the clock tree and global-route databases, with estimated wires (a report for judging a tree before routing, not a check) |
-| `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), their SHA-256 in `MANIFEST.txt`, then `make views-check` |
+| `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), the commit and their SHA-256 in `MANIFEST.txt`, then `make views-check` |
 | `make views-check`, `make views-check-faults` | the own check of the views, and the same check on two bad copies, which it must fail |
 
 `build/` is a scratch folder; link it to a cache folder if you like. CI starts from an empty one.
