@@ -11,8 +11,10 @@ Hand-off views
 
 ``make views`` builds the views from the flow's routed database (``6_final``) into ``build/handoff/``, lists them
 with their SHA-256 in ``MANIFEST.txt`` there, and then checks them (``make views-check``, below). It fails when a view
-is missing or empty. The figures below come from ``make views`` on run R07's final database (commit 99e6127). The
-SPEF holds the flow's one extraction corner, so the fast model is timed on the same wire parasitics as the slow one.
+is missing or empty. ``MANIFEST.txt`` opens with the commit of the checkout. The figures below come from ``make
+views`` on the final database of run R09, the signed-off run of release 1.0 (views written at commit 85ec197). The
+SPEF holds the flow's one extraction corner, and ASAP7 has one set of RC rules, so the fast model is timed on the
+same wire parasitics as the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ SPEF holds the flow's one extraction corner, so the fast model is timed on the s
    * - GDS (``oban_rcd.gds``)
      - the flow's final GDS, copied. ``fakeregfile_128x64`` and ``fakeram7_256x256`` are empty references in it,
        because the kit has no layout of them, and the memory release fills them at chip assembly.
-     - die 265.68 x 132.84 um, 122 MB
+     - die 265.68 x 132.84 um, 120 MB
    * - abstract LEF (``oban_rcd.lef``)
      - written from the final database by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. It holds the
        outline, the signal pins on their edges and layers, ``VDD`` and ``VSS`` pins on the M8 and M9 straps, and an
@@ -33,11 +35,11 @@ SPEF holds the flow's one extraction corner, so the fast model is timed on the s
    * - Liberty (``oban_rcd_slow.lib``, ``oban_rcd_fast.lib``)
      - timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF), written by OpenROAD's
        ``write_timing_model`` in flow/views.tcl, as described below
-     - clock tree path, slow: ``core_clk`` 296 to 435 ps, ``fab_clk`` 98 to 129 ps; fast: 182 to 267 ps and 68
-       to 83 ps
+     - clock tree path, slow: ``core_clk`` 302 to 403 ps, ``fab_clk`` 95 to 120 ps; fast: 186 to 264 ps and 67
+       to 85 ps (rising edge, without derates)
    * - netlist (``oban_rcd.v``)
      - the flow's final Verilog netlist with the scan chains stitched, copied
-     - 90,436 cells with the ten macros
+     - 84,428 cells and the ten macros
    * - SPEF (``oban_rcd.spef``)
      - the parasitics that the flow's finish stage extracted with OpenRCX, copied
      - none
@@ -47,7 +49,8 @@ SPEF holds the flow's one extraction corner, so the fast model is timed on the s
      - none
 
 Each timing model is written in an openroad session of its own, which loads only that corner's Liberty: the ASAP7
-LVT and SLVT libraries at SS or at FF, and the typical views of the two macros. With both corners loaded in one
+LVT, SLVT and RVT libraries at SS or at FF (the flow's ECO puts a few cells on RVT), and the typical views of the
+two macros. With both corners loaded in one
 session, the fast model would get the slow corner's clock-to-output delays. The session reads the final database,
 its SPEF and the ``func`` constraints with propagated clocks.
 
@@ -61,9 +64,10 @@ unread ``ahb_htrans[0]``. ``VDD`` and ``VSS`` appear in the model as input pins 
 
 ``write_timing_model`` takes every clock-to-output table from the late arrival at the port, which in the fast
 view would read hold at the top level too well. The fast session therefore lowers each clock-to-output table by
-its port's late less early arrival, measured in the same session without derates, and it reads the constraints
-without their ``set_load`` lines too: with the port load in place the fast model still read output hold 4.6 to
-7.0 ps better than the block, and without it 0.1 to 3.4 ps worse (R07's database). The slow session keeps the load,
+its port's late less early arrival, measured in the same session without derates (852 tables, lowered by 3.4 to
+16.2 ps in R09), and it reads the constraints without their ``set_load`` lines too: with the port load in place the
+fast model still read output hold 4.6 to 7.0 ps better than the block, and without it 0.1 to 3.4 ps worse (R07's
+database). The slow session keeps the load,
 with which its model reads output setup 6.2 to 10.3 ps worse than the block, against 5.2 to 8.7 ps better without
 it. The step stops and deletes the Liberty if any port's arc, arrival or table can't be read. The output
 transition tables stay those of the late path.
@@ -76,10 +80,13 @@ edge and layer that flow/pins.tcl gives it and the supply pins on M8 and M9, loa
 arc for every signal port, and times a one-instance wrapper on the LEF and each Liberty under the ``func``
 constraints against the block's own netlist and SPEF at the same corner, without OCV derates. The model may read a
 port up to 25 ps worse than the block, because it lumps an output's wire onto its driver, and at most 5 ps better,
-because a better reading can hide a miss at the top. On R07's views every item passes except one. At the fast
-corner the model reads hold at every output 9.9 to 21.4 ps better than the block, because ``write_timing_model``
-writes clock-to-output tables from the late path only. ``make views-check-faults`` shows the check failing on a
-fast view with the slow delays and on a LEF with ``hit_valid`` moved to the east edge.
+because a better reading can hide a miss at the top. On R09's views every item passes. The model less the block,
+without derates: slow setup at the inputs -2.1 to +3.3 ps and at the outputs -10.7 to -6.6 ps; fast hold at the
+inputs -2.7 to -0.6 ps and at the outputs -3.2 to +0.1 ps. The LEF is 265.68 x 132.84 um, its 838 signal pins are
+on their edges and layers, and ``VDD`` and ``VSS`` lie on M8 and M9. The wrapper's own slacks count the clock from
+the block's clock pin, without the balance at the neighbours' port registers that the budgets assume, so only the
+differences above are judged. ``make views-check-faults`` shows the check failing on a fast view with the slow
+delays (13 FAIL lines) and on a LEF with ``hit_valid`` moved to the east edge.
 
 Port budgets
 ------------
@@ -208,12 +215,12 @@ grid lands on them through pads above M9: one rail's pads 40 um apart in x and y
 pitch in both directions, each pad 10 um square and joined to the M9 strap of its net under it over its whole
 length. Sign-off feeds each rail in that way (``scripts/power_sources.tcl``), at the typical corner's 0.7 V.
 
-In run R07 the block's own static drop is 1.96% on VDD (13.7 mV, at the window regfile ``u_window.u_ram_w3_lo``) and
-1.71% on VSS, with 76.5 mW of workload power. The drops of the levels add, so this block takes 2% of the 3% budget,
+In run R09 the block's own static drop is 1.96% on VDD (13.7 mV, at the window regfile ``u_window.u_ram_w3_lo``) and
+1.71% on VSS (12.0 mV, at ``u_window.u_ram_w0_hi``), with 77.0 mW of workload power at TT. The drops of the levels add, so this block takes 2% of the 3% budget,
 and the cluster and chip grids must hold their drop down to these pads within the remaining 1%. A coarser landing
 raises the block's share: with single-point feeds on the earlier, sparser grid the drop was 4.04%.
 
-The macro power in that figure is 49.1 mW. Sign-off adds the specification's 3 mW per ``fakeregfile_128x64`` and
+The macro power in that figure is 49.1 mW (R09). Sign-off adds the specification's 3 mW per ``fakeregfile_128x64`` and
 6 mW per ``fakeram7_256x256`` (36 mW) to the 13.1 mW that the macros' Liberty charges at the workload's activity,
 so the estimate is conservative.
 
@@ -252,7 +259,7 @@ is built (``scripts/scan_restitch.tcl``), so that each chain keeps its flops and
 follow each other. No chain changes clock, and every stage inverts, because the scan flop has only an inverted
 output. Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` high, and every scan port has 4.0 ns of
 the 10 ns period. In functional operation ``scan_en`` and
-``test_mode`` must be held low. The lengths below are those of run R07's stitched netlist.
+``test_mode`` must be held low. The lengths below are those of run R09's stitched netlist.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +287,23 @@ release. ``make release-check`` and the flow's release check find no reference t
 platform copy, the flow's inputs, any netlist or any database. Both macros have a typical timing view only, which
 serves both corners with sign-off's 10% derate.
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
-The block is not signed off, and these notes still give the views of run R07, the last run whose final netlist is
-the design. Run R08 closes the clock-pin slew (31.4 ps at TT against 60, no pin over) and takes the hold buffers
-from 10,715 to 4,479, but its final netlist is not the design: the scan restitch after the clock tree gave the
-functional loads of ``u_bridge.csr_addr[4]`` and ``u_scheduler.group_count[0][103]`` to other flops, so sign-off's
-equivalence, RTL and gate-level checks fail and its power and IR checks have no figure. The restitch is mended and
-checks itself from commit 267ed77, which has not yet been through a full run. R08 also misses hold at FF by 7.0 ps
-on one scan link inside the block; no port is involved. Each item is a row of ``signoff/pending``. No view of R08
-is handed off, and the figures here are to be renewed from the run that signs off.
+Release 1.0 is signed off: run R09 gives ``SIGNOFF PASS oban_rcd: 29 passed``, with ``signoff/pending`` empty.
+The views above are those of R09's final database. Clock latency at the port registers, mean and spread, from
+sign-off's port-skew items: ``core_clk`` 373.3 ps at SS with 40.8 ps of skew (TT 287.3 ps and 32.2 ps, FF
+240.1 ps and 27.6 ps); ``fab_clk`` 132.8 ps with 8.1 ps (TT 101.3 ps and 6.0 ps, FF 83.8 ps and 5.1 ps). These
+figures include sign-off's derates; the Liberty's clock tree paths above do not.
+
+Items that the top level should know:
+
+* The worst hold slack inside the block is +2.3 ps at FF, on one scan link between two gated clock trees
+  (``u_replay.write_data_b0[29]`` to ``u_scheduler.g_entry[5].span_q[9]``). It is met, but a top level that adds
+  clock uncertainty at this block's clock pins beyond the block's own 8 ps of hold uncertainty should time the block
+  from its netlist and SPEF, not from the Liberty model, which holds only the port paths.
+* Output hold at FF has 17.8 ps of slack in the block (``dsp_data[117]``), against the 5 fF load and the 0 ps
+  minimum delay of the budgets above.
+* The fast model's output transition tables are those of the late path.
+* The macros have typical views only, so every path through them is an estimate at SS and FF (sign-off's note),
+  and their power is the specification's figure added to their Liberty's.

@@ -120,3 +120,14 @@ the tree in R06). The record of each run is beside this table.
      - 11,736
      - 4,479 in the final netlist
      - r08_closure/README.rst
+   * - R09
+     - 58a1c23 (frozen)
+     - make signoff (SIGNOFF PASS, 29 checks pass), then make views and the release run; release 1.0
+     - +30.1 (after ECO)
+     - 0
+     - +2.3 (FF, after the ECO's RVT step)
+     - 0
+     - 0
+     - 11,736
+     - 4,479 in the final netlist
+     - r09_release/README.rst

@@ -7,75 +7,75 @@ engines to the east. Verdicts come back out of order and matches leave as 64-bit
 the fabric clock sets limits and enables and reads counters. It is one flat block, `oban_rcd`, in ASAP7 at 900 MHz
 (SS, 0.63 V, 100 C), with ten SRAM macros on a memory release without the 256x64 SRAM.
 
-![Routed layout (run R08)](runs/oban_rcd_routed.png)
+![Routed layout (run R09)](runs/oban_rcd_routed.png)
 
-The picture is the routed block of run R08: window macros west, ring macros in the middle, queue, scheduler and
+The picture is the routed block of run R09: window macros west, ring macros in the middle, queue, scheduler and
 tracker east, signal wiring over the units' colours.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run R08 (`SIGNOFF_RECORD=1 make signoff` from a
-clean checkout of commit a3ff245 at 8 threads, on the frozen RTL of 58a1c23) gives `SIGNOFF FAIL oban_rcd (not
-signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, slack`. The clock-pin slew, open since R06, passes
-(31.4 ps at TT against 60). Five failures come from one fault of the flow: the scan restitch after the clock tree
-gave the functional loads of two flops (`u_bridge.csr_addr[4]`, 40 pins, and `u_scheduler.group_count[0][103]`, 7
-pins) to other flops, so the final netlist is not the design. Commit 267ed77 mends the restitch and makes it check
-every chain flop's loads; that has not yet been through a full run. The sixth is hold at FF, -7.0 ps on one scan
-link. Each is a row of `signoff/pending`. The project's own seven checks pass. Figures below come from run R08
-(runs/r08_closure) unless another run is named; R07's figures stand for the IR drop and power, which R08 could not
-measure.
+**Release 1.0: the block is signed off.** Run R09 (`SIGNOFF_RECORD=1 make signoff` at 8 threads from a clean
+checkout with an empty build folder, on the frozen RTL of 58a1c23) gives `SIGNOFF PASS oban_rcd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record`. The run started at commit 4cfee53. After detailed route it
+was stopped and started again in the same folder at 9afc32a, which adds the ECO's RVT step and empties
+`signoff/pending`; no stage input through route differs between the two, and the make kept those stages by their
+stamps. `signoff/pending` is empty. On the same build, `make views` with its check (PASS, every item) ran at 27d3480
+and again at 85ec197 (whose manifest names its commit), `make views-check-faults` (both bad copies fail) at 27d3480,
+and `make signoff-release` at 27d3480 gives `SIGNOFF PASS oban_rcd: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`. Those two commits change only the view, port-clock and manifest scripts, which no stage reads
+(runs/r09_release). Every figure below comes from run R09 unless another source is named.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +28.8 ps func SS, +47.5 ps shift SS; **hold -7.0 ps at FF on one scan link (open)** | R08 |
-| fabric clock 500 MHz | passes at every corner | R08 |
+| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +30.1 ps func SS, +52.3 ps shift SS; hold +2.3 ps at FF, +12.7 ps TT, +19.6 ps SS | R09 |
+| fabric clock 500 MHz | passes at every corner | R09 |
 | hit acceptance 100% | 100% | bench `test=workload` |
 | payload beat acceptance 100% | 100% | bench `test=workload` |
 | ring reads per hit (sustained workload) | 0.477 (0.239 bank 0, 0.238 bank 1) | bench `test=workload` |
 | first dispatch beat at most 12 cycles after an uncontended hit | 11 cycles | bench `test=latency`, `make latency` |
-| size, planned 75,000 cells (sign-off's bar 112,500) | 76,330 cells at synthesis, 84,425 in the final netlist with taps, fill and buffers | R08 |
-| die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | R08 |
-| SLVT at most 32% of cells | 11.8% (9,951 of 84,425 cells) | R08 |
-| port-register skew within 5% of the period | 40.8 ps core_clk, 8.0 ps fab_clk, at SS (limit 55.6 ps) | R08 |
-| clock-pin slew at most 60 ps | 31.4 ps, no pin over | R08 |
-| static IR drop 3% per rail | VDD 1.96%, VSS 1.71% in R07; **not measured in R08 (open)** | R07 |
-| final netlist equal to the synthesized netlist and the RTL | **fails (open): restitch fault, mended in 267ed77** | R08 |
-| routing, DRC, LVS, antennas | clean | R08 |
-| gate-level simulation from four starts, both netlists | synthesized passes; **final fails (open), same cause** | R08 |
-| no 256x64 reference in any flow input or netlist | passes | R08 |
+| size, planned 75,000 cells (sign-off's bar 112,500) | 76,330 cells at synthesis (69,949 without buffers and ties), 84,428 in the final netlist with taps, fill and buffers | R09 |
+| die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | R09 |
+| SLVT at most 32% of cells | 11.8% (9,939 of 84,428 cells; 45 RVT) | R09 |
+| port-register skew within 5% of the period | 40.8 ps core_clk, 8.1 ps fab_clk, at SS (limit 55.6 ps) | R09 |
+| clock-pin slew at most 60 ps | 30.3 ps at TT, no pin over | R09 |
+| static IR drop 3% per rail | VDD 1.96%, VSS 1.71%, 77.0 mW on the workload at TT | R09 |
+| final netlist equal to the synthesized netlist and the RTL | equal: 12,103 of 12,103 and 12,116 of 12,116 registers | R09 |
+| routing, DRC, LVS, antennas | clean | R09 |
+| gate-level simulation from four starts, both netlists | both pass all twelve tests | R09 |
+| no 256x64 reference in any flow input or netlist | passes | R09 |
 | coverage 90% of lines and branches | 877 of 877 lines, 325 of 325 branches | CI |
 
 ### Closed
 
 - Full RTL, one module per file, with the macros, clock gates and synchronizers behind wrappers. RTL freeze at
   58a1c23, floorplan frozen at 484 rows (`OBAN_CORE_ROWS`).
-- The top-level bench (twelve runs) passes on the RTL and on the synthesized netlist from four starts, and catches 30
-  of 30 mutants and 20 of 20 in control logic; coverage is full and runs in CI.
+- The top-level bench (twelve runs) passes on the RTL and on both netlists from four starts, and catches 30 of 30
+  mutants and 20 of 20 in control logic; coverage is full and runs in CI.
 - Both Murphi models pass (`make model`, outside CI). Every unit bench and the four-state reset run pass.
-- Clock-pin slew: the leaf clock nets are cut by span and load after the tree (`scripts/clock_split.tcl`); R08 has
-  no register clock pin over 60 ps at TT (129.2 ps on 89 pins in R07, 78.1 ps on 42 in R06).
-- Hold buffers: the scan chains are put in order by clock leaf after the tree; 4,479 hold buffers in R08's final
-  netlist against 10,715 in R07's.
-- Run R08 passes setup in both modes at every corner, hold at SS and TT, electrical rules, routing, DRC, crossings,
-  port budgets and skew, clocks, the size and outline goals, and its own checks (scan shift through all 16 chains of
-  the final netlist, four-state reset, Vt mix, floorplan, port clock, release check, latency bound). IR drop passed
-  in R07 (1.96%).
-- Sign-off's faults check shows each own check failing on a planted fault (256x64 abstract in a flow input, two more
-  window stages, a cut scan link, an unreset intake counter, and from 267ed77 the restitch's old end-pin rule).
-- `make views` writes the hand-off views and checks them (LEF size and pins, Liberty arcs, a one-instance wrapper
-  against the block's own port timing); on R07's database it passes every item, and `make views-check-faults` shows
-  it failing on two bad copies. It has not been run on R08, whose netlist is not the design.
+- Sign-off: SIGNOFF PASS in run R09, with nothing pending. Its faults check shows each own check failing on a
+  planted fault (256x64 abstract in a flow input, two more window stages, a cut scan link, an unreset intake
+  counter, the restitch's old end-pin rule).
+- Clock-pin slew: the leaf clock nets are cut by span and load after the tree (`scripts/clock_split.tcl`); 30.3 ps
+  at TT (129.2 ps on 89 pins in R07, 78.1 ps on 42 in R06).
+- Hold buffers: the scan chains are put in order by clock leaf after the tree; 4,479 hold buffers in the final
+  netlist against 10,715 in R07.
+- Hold at FF: the ECO's RVT step swaps the launch register and the LVT cells of a hold path that is still short to
+  their RVT twins, with no wire changed; -7.5 ps before it, +2.3 ps after it in R09 (45 swaps).
+- The own checks on R09's build: scan shift through all 16 chains of the final netlist, four-state reset, Vt mix,
+  floorplan, release check, latency bound, and port clock at 27d3480 (see Open for the first attempt).
+- `make views` on R09's database writes the hand-off views, and `make views-check` passes every item (LEF size and
+  pins, supply pins, Liberty arcs at both corners, a one-instance wrapper within -25 to +5 ps of the block);
+  `make views-check-faults` shows it failing on both bad copies.
 
 ### Open
 
-- The final netlist of R08 is not the design (equiv, rtl, gatesim; power and IR have no figure): the restitch fault
-  above. Commit 267ed77 mends it; `tests/scan/restitch.sh` passes on R08's placed database with the mend and stops
-  (FLW-0944) with the old end-pin rule. A full run is needed (about four hours at 8 threads).
-- Hold at FF: -7.0 ps on the scan link `u_replay.write_data_b0[29]` to `u_scheduler.g_entry[5].span_q[9]/SI`, the
-  only endpoint of 25,711 that misses. The ECO stage's hold-buffer round (flow/eco_hold.tcl) would mend it but is
-  off, since its detailed route reworks the whole block (an hour or more; runs/r07_closure).
-- Release 1.0: the views, the release run and the integration notes' figures wait for a final database whose
-  netlist is the design. doc/integration.rst still gives R07's figures.
+- The FF hold margin is thin: +2.3 ps on the scan link `u_replay.write_data_b0[29]` to
+  `u_scheduler.g_entry[5].span_q[9]/SI`, whose launch register is RVT now. The next fix would be a hold buffer,
+  and the ECO's buffer round stays off because its detailed route reworks the whole block (runs/r07_closure).
+- In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
+  view of the kit to its glob, and it stopped. Fixed in 27d3480, where it passes on the same build.
+- R09's stages through detailed route ran at 4cfee53 and the rest at 9afc32a in one build folder (see Status). No
+  second run from an empty folder at 9afc32a or later has been made.
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
   clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
@@ -130,14 +130,14 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 
 ## Runs
 
-runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R08
-(runs/r08_closure) is the latest closure run: the clock-pin slew closed on its third attempt, with the trials that
-chose the leaf split, the restitch fault that failed it and its mend, and the congestion map. Run R07
-(runs/r07_closure) has the feed-model and scan-order trials.
+runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R09
+(runs/r09_release) is the signed-off run of release 1.0: the table of R08 to R09 by class, the ECO's RVT step and
+its trial on R08's database, and the release steps. Run R08 (runs/r08_closure) has the clock-pin slew trials and the
+restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 
-From a clean clone at a3ff245 with an empty HOME, on 4 threads beside run R08: `make unit` (54 s), `make xprop`,
-`make bench` (222 s), `make model` (269 s, with Rumur installed), `make place` (12 min), `make scan`, `make early`,
-`make release-check` and `make flow-ci` each passed. `.ci/run` passed from a clean clone of 9e42358 with an empty
-HOME in 20 minutes (5 of 5 steps), beside a clock tree and global route trial at 6 threads. The later stage targets,
-`make signoff` and the pictures ran in the clean checkout of run R08. `make latency` reads the last sign-off run's
-report, so it runs only after `make signoff`.
+`.ci/run` passed from a clean clone of 9afc32a with an empty HOME in 25 minutes (5 of 5 steps), beside R09's
+detailed route at 8 threads. From a clean clone at a3ff245 with an empty HOME, on 4 threads: `make unit` (54 s),
+`make xprop`, `make bench` (222 s), `make model` (269 s, with Rumur installed), `make place` (12 min), `make scan`,
+`make early`, `make release-check` and `make flow-ci` each passed. The later stage targets, `make signoff`, `make
+views`, `make views-check-faults`, `make signoff-release` and the pictures ran in the checkout of run R09. `make
+latency` reads the last sign-off run's report, so it runs only after `make signoff`.
