@@ -689,7 +689,9 @@ That leaves about 925 ps for logic and wire between flops. Into a macro pin, the
   The aligner gets its own cycle.
 * Every macro input needs 50 ps of hold at every corner, and the gated macro clock arrives late by a gate. This costs
   about one buffer on each driven macro input: 8 x 80 regfile inputs and 2 x 266 ring inputs, about 1,200 buffers.
-* LVT is used for flops and clock buffers, and SLVT only where repair needs it, at most 32% of cells.
+* LVT is used for flops and logic, the clock tree's buffers are SLVT, and SLVT elsewhere only where repair needs
+  it, at most 32% of cells. The ECO on the routed block may put a short hold path's launch flop and LVT cells on
+  their RVT twins, which share the LVT outline (45 cells in run R09).
 
 Size
 ~~~~
