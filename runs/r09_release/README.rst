@@ -155,6 +155,11 @@ After ``make signoff``, on the same build, with all nine stage stamps holding:
 
 The views are not committed. ``make views`` rebuilds them from the final database.
 
+Last, ``make signoff`` (without ``SIGNOFF_RECORD``) ran again at ccd4631 in the same build. Every stage was kept by
+its stamp. It gave ``SIGNOFF PASS oban_rcd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (the
+record check now compares with this run's ``runs/signoff.csv``), and all nine own checks passed, port clock among
+them. R09's own report is kept beside it in the build folder, which is not committed.
+
 Not run
 -------
 

@@ -23,7 +23,9 @@ stamps. `signoff/pending` is empty. On the same build, `make views` with its che
 and again at 85ec197 (whose manifest names its commit), `make views-check-faults` (both bad copies fail) at 27d3480,
 and `make signoff-release` at 27d3480 gives `SIGNOFF PASS oban_rcd: 30 passed; not applicable: frozen, antenna,
 rebuilt, levels`. Those two commits change only the view, port-clock and manifest scripts, which no stage reads
-(runs/r09_release). Every figure below comes from run R09 unless another source is named.
+(runs/r09_release). `make signoff` again at ccd4631 on the same build (every stage kept by its stamp) gives `SIGNOFF
+PASS oban_rcd: 30 passed` and all nine own checks pass, port clock among them. Every figure below comes from run R09
+unless another source is named.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -62,7 +64,8 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
 - Hold at FF: the ECO's RVT step swaps the launch register and the LVT cells of a hold path that is still short to
   their RVT twins, with no wire changed; -7.5 ps before it, +2.3 ps after it in R09 (45 swaps).
 - The own checks on R09's build: scan shift through all 16 chains of the final netlist, four-state reset, Vt mix,
-  floorplan, release check, latency bound, and port clock at 27d3480 (see Open for the first attempt).
+  floorplan, port clock, release check and latency bound, all nine passing in `make signoff` at ccd4631 (see Open
+  for the first attempt).
 - `make views` on R09's database writes the hand-off views, and `make views-check` passes every item (LEF size and
   pins, supply pins, Liberty arcs at both corners, a one-instance wrapper within -25 to +5 ps of the block);
   `make views-check-faults` shows it failing on both bad copies.
@@ -73,7 +76,7 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
   `u_scheduler.g_entry[5].span_q[9]/SI`, whose launch register is RVT now. The next fix would be a hold buffer,
   and the ECO's buffer round stays off because its detailed route reworks the whole block (runs/r07_closure).
 - In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
-  view of the kit to its glob, and it stopped. Fixed in 27d3480, where it passes on the same build.
+  view of the kit to its glob, and it stopped. Fixed in 27d3480; it passes on the same build there and at ccd4631.
 - R09's stages through detailed route ran at 4cfee53 and the rest at 9afc32a in one build folder (see Status). No
   second run from an empty folder at 9afc32a or later has been made.
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
@@ -136,8 +139,10 @@ its trial on R08's database, and the release steps. Run R08 (runs/r08_closure) h
 restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 
 `.ci/run` passed from a clean clone of 9afc32a with an empty HOME in 25 minutes (5 of 5 steps), beside R09's
-detailed route at 8 threads. From a clean clone at a3ff245 with an empty HOME, on 4 threads: `make unit` (54 s),
-`make xprop`, `make bench` (222 s), `make model` (269 s, with Rumur installed), `make place` (12 min), `make scan`,
-`make early`, `make release-check` and `make flow-ci` each passed. The later stage targets, `make signoff`, `make
-views`, `make views-check-faults`, `make signoff-release` and the pictures ran in the checkout of run R09. `make
-latency` reads the last sign-off run's report, so it runs only after `make signoff`.
+detailed route at 8 threads. The later stage targets, `make signoff`, `make views`, `make views-check-faults`, `make
+signoff-release` and the pictures ran in the checkout of run R09. `make latency` reads the last sign-off run's
+report, so it runs only after `make signoff`.
+
+From a fresh clone of ccd4631 with no HOME, at 4 threads beside a sign-off run, each passed: `make unit` (85 s),
+`make xprop` (2 s), `make bench` (359 s), `make model` (326 s), `make place` (997 s), `make scan` (274 s), `make
+early` (86 s), `make release-check` (4 s) and `make flow-ci` (101 s).
