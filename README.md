@@ -138,10 +138,11 @@ runs/runs.rst has one row for each run that decided something, and a record of e
 its trial on R08's database, and the release steps. Run R08 (runs/r08_closure) has the clock-pin slew trials and the
 restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 
-`.ci/run` passed from a clean clone of 9afc32a with an empty HOME in 25 minutes (5 of 5 steps), beside R09's
-detailed route at 8 threads. The later stage targets, `make signoff`, `make views`, `make views-check-faults`, `make
-signoff-release` and the pictures ran in the checkout of run R09. `make latency` reads the last sign-off run's
-report, so it runs only after `make signoff`.
+`.ci/run` passed from a clean clone of 54dce1e with an empty HOME in 25 minutes (5 of 5 steps: function 672 s, flow
+through global placement 750 s, early 89 s, restitch 4 s, release 5 s), with nothing else running; from 9afc32a it
+also passed in 25 minutes beside R09's detailed route. The later stage targets, `make signoff`, `make views`, `make
+views-check-faults`, `make signoff-release` and the pictures ran in the checkout of run R09. `make latency` reads
+the last sign-off run's report, so it runs only after `make signoff`.
 
 From a fresh clone of ccd4631 with no HOME, at 4 threads beside a sign-off run, each passed: `make unit` (85 s),
 `make xprop` (2 s), `make bench` (359 s), `make model` (326 s), `make place` (997 s), `make scan` (274 s), `make
