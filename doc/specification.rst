@@ -222,7 +222,11 @@ merge rewrites the whole word.
 Every macro clock pin is driven by its own clock gate inside the wrapper. A regfile's read and write clocks are
 gated by its read and write enables, and a ring macro's clock by its enable, 18 macro clock gates in all. Each is a sink of the
 clock tree from the start, because a 25 fF macro clock pin hung on a leaf after the tree is built raises the leaf slew
-past the 60 ps limit. The gates' test pin is ``scan_en``.
+past the 60 ps limit. The gates' test pin is ``scan_en``. The tree stops at a gate's clock input, so the wire from
+the gate to its macro pin gets no buffer. Global placement left ring bank 1's gate far from its pin in the macro's
+corner, and that pin's slew was 314.6 ps at SS in run R09 against the 320 ps limit. From release 1.1 each macro
+clock gate is therefore placed beside its pin, just outside the halo, after global placement
+(``scripts/macro_clock_gates.tcl``), and is an ``ICGx3``, whose clock input load equals that of ``ICGx1``.
 
 All signal pins of both macros are on the left edge on M4. The regfile has its read data in the lowest 9 um, then
 write data, addresses and write masks, with the clocks and enables at the top. The ring macro has its read data in
@@ -701,6 +705,57 @@ It was planned at 24 and is accepted from 16 to 32. Each entry costs about 1,220
 gave 84,988 cells, so we set the depth to 16, the nearest to the requirements' estimate of 50,000, which gives
 75,252. The planned size is therefore corrected to 75,000 cells. The estimate left out the 12,000 flip-flops of the
 window state, queue, tracker and ring path, and the buffers of a 900 MHz mapping. Run record R01 has the figures.
+
+Spare cells
+~~~~~~~~~~~
+
+The chip's ECO plan expects every block to take a late logic fix in metal alone, so the base layers carry spare
+cells from release 1.1 on. They are sized by the fixes that this RTL would need. A wrong next-state term or a
+missed condition in a control unit (window epoch, scheduler pick, tracker, bridge) takes two to six gates and
+sometimes a register, and a data-path fix on one bit takes a mux and an XOR. We therefore place small clusters
+close together rather than a few large banks, because a metal fix is only as good as the wire it needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - per cluster
+     - serves
+   * - ``INVx2``, ``INVx4``
+     - 4, 2
+     - inversions, the select of a mux, a stronger driver
+   * - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``
+     - 3, 1, 3, 1
+     - a new term or condition, a gated enable
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - a next-state term in one stage
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux with a spare inverter on its select (ASAP7 has no mux cell)
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or parity bit
+   * - ``BUFx2``, ``BUFx4f``
+     - 2 each
+     - a repeater, or a hold delay on a changed path
+   * - ``DFFHQNx1``
+     - 4
+     - a state bit or a pipeline register
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the cluster low
+
+A cluster of 35 cells covers 4.48 um2. Clusters stand on a grid over the core, moved off the macros and their halos,
+and more are added until every point of the standard-cell area lies within 20 um of a cluster centre, which leaves
+room for legalization within the 25 um that the ECO plan asks for. That gives 50 clusters, 1,750 cells and
+224 um2, or 2.1% of the standard-cell area at placement. The registers are on core_clk except in the two clusters
+nearest the AHB slave, where two of the four are on fab_clk. ``scripts/spare_cells.tcl`` adds them after global
+placement and before the tree, names them ``spare_cNN_*`` and lists each cluster's zone and place in the reports.
+The gates, tie cells and tie nets are dont_touch. The registers are left free, since a dont_touch register stops
+the tree builder, and they join the tree like any other sink. Their outputs are open and no path is timed through
+them.
 
 Protocol models
 ---------------

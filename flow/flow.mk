@@ -15,7 +15,8 @@ FLOW_FLOORPLAN_IN = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow
 	flow/pins.tcl flow/macros.tcl flow/pdn.tcl scripts/scan_swap.tcl
 FLOW_GLOBAL_IN = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/orfs.mk \
 	flow/global_place.tcl scripts/scan_stitch.tcl scripts/scan_clock.tcl
-FLOW_PLACE_IN = $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/orfs.mk flow/repair_place.tcl
+FLOW_PLACE_IN = $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/orfs.mk flow/repair_place.tcl \
+	scripts/macro_clock_gates.tcl scripts/spare_cells.tcl
 FLOW_CTS_IN = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
 	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc scripts/clock_split.tcl \
 	scripts/scan_restitch.tcl
