@@ -1,11 +1,11 @@
 set hold_buffer [oban_env OBAN_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L]
 # BUFFER PASSES
-# Off by default. On a copy of run R07's routed block, 15 buffers led the router to rework the whole block (2,560
-# and then 2,496 violations after two passes, 32 GB) and it was stopped after 65 min. OBAN_ECO_HOLD_CHAIN=4 turns
-# the passes on where a hold miss is left after the swaps.
-set hold_chain [oban_env OBAN_ECO_HOLD_CHAIN 0]
-set route_tries [oban_env OBAN_ECO_ROUTE_TRIES 3]
+# Each pass puts one buffer in front of every endpoint still short of the margin; OBAN_ECO_HOLD_CHAIN passes at most.
+# The buffers are placed with every other cell locked and only their nets are routed (flow/eco_route.tcl).
+set hold_chain [oban_env OBAN_ECO_HOLD_CHAIN 4]
+set fill_window [ord::microns_to_dbu [oban_env OBAN_ECO_FILL_WINDOW_UM 3.0]]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Each end is read in full before any pin slack is asked for, since that query runs a new search and frees the
 # path ends found so far.
@@ -46,7 +46,6 @@ if { [llength $hold_ends] == 0 || $hold_chain == 0 } {
 } else {
   puts "OBAN: [llength $hold_ends] fast-corner hold endpoints short of $hold_margin ps, buffering them"
   set started [clock seconds]
-  remove_fillers
   global_route -start_incremental
 
   # BUFFER CHAINS
@@ -98,11 +97,42 @@ if { [llength $hold_ends] == 0 || $hold_chain == 0 } {
     lappend buffer_lines [format "guard  %-60s not buffered, setup slack under %s ps" $name $setup_guard]
   }
 
+  # FILL AROUND THE BUFFERS
+  # Only fill cells within the window of a new buffer make way; the rest of the fill stays as routed.
+  set fill_masters [lmap name $::env(FILL_CELLS) { string trim $name }]
+  set fill_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+      set cell [$inst getBBox]
+      dict lappend fill_rows [$cell yMin] [list $inst [$cell xMin] [$cell xMax]]
+    }
+  }
+  set removed_fill 0
+  set removed [dict create]
+  foreach buffer $buffers {
+    set box [[$block findInst $buffer] getBBox]
+    set x0 [expr {[$box xMin] - $fill_window}]
+    set x1 [expr {[$box xMax] + $fill_window}]
+    dict for {row cells} $fill_rows {
+      if {$row < [$box yMin] - 2 * [$box getDY] || $row > [$box yMin] + 2 * [$box getDY]} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell inst cell_x0 cell_x1
+        if {$cell_x1 > $x0 && $cell_x0 < $x1 && ![dict exists $removed $inst]} {
+          dict set removed $inst 1
+          odb::dbInst_destroy $inst
+          incr removed_fill
+        }
+      }
+    }
+  }
+
   # LEGALIZE NEW CELLS
   # Every placed cell but the new buffers is locked, so that the placer moves nothing else.
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0 } {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -111,77 +141,36 @@ if { [llength $hold_ends] == 0 || $hold_chain == 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 
   # INCREMENTAL GLOBAL ROUTE
   set changed_nets {}
   foreach buffer $buffers {
     foreach net [oban_signal_nets [$block findInst $buffer]] {
-      if { [lsearch -exact $changed_nets $net] < 0 } {
+      if {[lsearch -exact $changed_nets $net] < 0} {
         lappend changed_nets $net
       }
     }
   }
   foreach net $changed_nets {
     set wire [$net getWire]
-    if { $wire ne "NULL" } {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental
-  puts "OBAN: [llength $buffers] buffers placed, [llength $changed_nets] nets released for routing"
+  puts "OBAN: [llength $buffers] buffers placed, $removed_fill fill cells taken out around them,\
+    [llength $changed_nets] nets released for routing"
 
   # DETAILED ROUTE
-  # On a routed block the router can stop with DRT-1231 on a pin of a net that was never touched. That net's wire
-  # is destroyed as well and the router runs again.
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  set route_args [list -output_drc $drc_report -verbose 1]
+  set route_args {}
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set routed 0
-  for { set try 1 } { $try <= $route_tries } { incr try } {
-    file delete -force $drc_report
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
-    set route_log [utl::teeStringEnd]
-    if { !$failed } {
-      set routed 1
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { [llength $pins] == 0 } {
-      error "OBAN: detailed_route failed: $message"
-    }
-    foreach { line pin_name } $pins {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-      set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-      puts "OBAN: DRT-1231 on $pin_name, rerouting net [$net getName]"
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-
-  # FILL AND SUPPLIES
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  # ROUTING RESULT
-  # The router leaves its report empty when it ends clean.
-  set violations 0
-  if { [file exists $drc_report] } {
-    set drc [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-  }
-  set antenna_nets [check_antennas]
+  set routed [eco_route [lmap net $changed_nets { $net getName }] $drc_report $route_args]
   set hold_minutes [format %.1f [expr { ([clock seconds] - $started) / 60.0 }]]
-  lappend buffer_lines "OBAN: [llength $buffers] hold buffers, router ended with $violations violations and\
-    $antenna_nets antenna nets, $hold_minutes min"
+  lappend buffer_lines "OBAN: [llength $buffers] hold buffers, $routed nets routed clean with every other wire held,\
+    $hold_minutes min"
   puts [lindex $buffer_lines end]
-  if { !$routed || $violations > 0 || ![design_is_routed] } {
-    orfs_write_db $::env(RESULTS_DIR)/5_route-failed.odb
-    error "OBAN: routing of the hold buffers is not clean ($violations violations), see $drc_report"
-  }
 }

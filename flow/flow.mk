@@ -24,7 +24,8 @@ FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk
 	flow/grt_pre.tcl
 FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
 FLOW_ECO_IN = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk \
-	flow/config_route.mk flow/config_eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_verify.tcl
+	flow/config_route.mk flow/config_eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	flow/eco_verify.tcl
 FLOW_FINISH_IN = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
 	flow/config_eco.mk flow/final_pre.tcl
 
@@ -108,7 +109,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clock-slew flow-clean views \
+.PHONY: synth floorplan place flow-ci flow-checks flow-macro-clock flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clock-slew flow-clean views \
 	views-check views-check-faults
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -148,6 +149,16 @@ flow-port-clock: $(FLOW_RESULTS)/6_final.odb
 			CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=$$corner CHECK_SKEW_PS=$(PORT_CLOCK_SKEW_PS) \
 			CHECK_REPORT=$(FLOW_REPORTS)/port_clock_$$corner.txt \
 			$(FLOW_OPENROAD) -log $(FLOW_BUILD)/port_clock_$$corner.log scripts/port_clock.tcl || exit 1; \
+	done
+
+# Slew at every macro clock pin at SS and TT, on the final database with its extracted parasitics; a report.
+flow-macro-clock: $(FLOW_RESULTS)/6_final.odb
+	for corner in slow typical; do \
+		$(FLOW_CHECK_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=constraints/oban_rcd_func.sdc \
+			CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=$$corner \
+			CHECK_REPORT=$(FLOW_REPORTS)/macro_clock_$$corner.txt \
+			$(FLOW_OPENROAD) -log $(FLOW_BUILD)/macro_clock_$$corner.log scripts/macro_clock_slew.tcl || exit 1; \
+		cat $(FLOW_REPORTS)/macro_clock_$$corner.txt; \
 	done
 
 flow-release-check: $(FLOW_RESULTS)/1_synth.odb
