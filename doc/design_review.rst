@@ -86,8 +86,8 @@ First review
        registered, flow and rule are compared in cycle 2, the south row is placed MX and R180, and the budget is
        restated.
      - placed timing at SS (flow through placement) with the loop within 5% of the period, ``+test=window`` (set
-       hazards), window pipeline model. Run R07, routed at SS with sign-off's extraction: setup passes, and the worst
-       core_clk setup path is a scheduler clock-gate enable at +19.5 ps
+       hazards), window pipeline model. Run R09, routed, at SS with sign-off's extraction: setup passes in both
+       modes, +30.1 ps in func at a scheduler span gate's enable (+19.5 ps in R07, +28.8 ps in R08)
    * - R10
      - medium
      - The macros' Liberty already charges about 2.4 mW per clock pin, and sign-off adds the stated 3 and 6 mW to it,
@@ -96,17 +96,19 @@ First review
      - The stated figures stay as added power, which is conservative. Macro clocks are gated by their enables, and at
        least two M5 straps of each supply net cross every macro.
      - sign-off IR check at 3% per rail. Run R06 missed it (4.04% on VDD, 3.39% on VSS), with the drop in the upper
-       mesh around point feeds. Run R07, with M8 and M9 straps every 10.8 um and each feed modelled as a 10 um pad,
-       passes: 1.96% on VDD and 1.71% on VSS, with 49.1 mW of the 76.5 mW workload power in the macros
+       mesh around point feeds. With M8 and M9 straps every 10.8 um and each feed modelled as a 10 um pad, runs R07
+       and R09 pass: 1.96% on VDD and 1.71% on VSS in R09, with 49.1 mW of the 77.0 mW workload power in the
+       macros (R08's final netlist failed the workload, so it has no figure)
    * - R11
      - medium
      - Macro clock pins (25 fF, 50 fF for a regfile) hung on leaves after the tree is built raise the leaf slew from
        36 ps to 86 to 130 ps, against the 60 ps limit.
      - Each macro clock pin is driven by its own clock gate in the wrapper, a sink of the tree from the start.
-     - sign-off clock slew and skew checks. Run R06 missed the slew limit on 42 register clock pins behind the
-       scheduler span gates (worst 78.1 ps). Run R07 misses it on 89 pins, the worst a register on a leaf of the
-       window's bypass1 gate at 129.2 ps; no macro clock pin is the worst in either run, and the full list of the
-       89 was not read out (open). Port-register skew 40.2 ps against 55.6 ps
+     - sign-off clock slew and skew checks. The register clock-pin limit was missed in R06 (78.1 ps on 42 pins) and
+       R07 (129.2 ps on 89 pins) and is met since the leaf nets are cut after the tree: 31.4 ps in R08, 30.3 ps in
+       R09, at TT, no pin over. Port-register skew in R09: 40.8 ps on core_clk and 8.1 ps on fab_clk at SS against
+       55.6 ps. The macro clock pins pass the 320 ps slew limit, but ring bank 1's pin read 314.6 ps at SS in R09,
+       so from release 1.1 each macro clock gate stands beside its pin (``make flow-macro-clock`` lists all 18)
 
 Second review
 -------------
@@ -207,8 +209,9 @@ These came after the review, from the protocol models and from the specification
 Results
 -------
 
-The placed run R02 gives the window loop's check (R9): core_clk WNS at SS is -2.8 ps after detailed placement with
-ideal clocks, within 5% of the period. R10 and R11 are checked by the sign-off runs after routing (R06, R07): R10
-passes in R07, and R11's slew limit is still missed. The bench runs named above all pass, and both models pass
-(``make model``).
+The placed run R02 gives the window loop's first check (R9): core_clk WNS at SS is -2.8 ps after detailed
+placement with ideal clocks, within 5% of the period. R9, R10 and R11 are checked by the sign-off runs after
+routing. All three pass in run R09, which is signed off (SIGNOFF PASS). R10 has passed since R07 and R11 since R08.
+Every bench run named above passes in R09 on the RTL and on both netlists from all four starts, the unit benches
+pass, and both models pass (``make model``, last run at commit ccd4631).
 
