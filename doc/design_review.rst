@@ -108,7 +108,8 @@ First review
        R07 (129.2 ps on 89 pins) and is met since the leaf nets are cut after the tree: 31.4 ps in R08, 30.3 ps in
        R09, at TT, no pin over. Port-register skew in R09: 40.8 ps on core_clk and 8.1 ps on fab_clk at SS against
        55.6 ps. The macro clock pins pass the 320 ps slew limit, but ring bank 1's pin read 314.6 ps at SS in R09,
-       so from release 1.1 each macro clock gate stands beside its pin (``make flow-macro-clock`` lists all 18)
+       from the ICGx1's own drive, so from release 1.1 each macro clock gate is an ICGx3 beside its pin
+       (``make flow-macro-clock`` lists all 18)
 
 Second review
 -------------

@@ -222,11 +222,11 @@ merge rewrites the whole word.
 Every macro clock pin is driven by its own clock gate inside the wrapper. A regfile's read and write clocks are
 gated by its read and write enables, and a ring macro's clock by its enable, 18 macro clock gates in all. Each is a sink of the
 clock tree from the start, because a 25 fF macro clock pin hung on a leaf after the tree is built raises the leaf slew
-past the 60 ps limit. The gates' test pin is ``scan_en``. The tree stops at a gate's clock input, so the wire from
-the gate to its macro pin gets no buffer. Global placement left ring bank 1's gate far from its pin in the macro's
-corner, and that pin's slew was 314.6 ps at SS in run R09 against the 320 ps limit. From release 1.1 each macro
-clock gate is therefore placed beside its pin, just outside the halo, after global placement
-(``scripts/macro_clock_gates.tcl``), and is an ``ICGx3``, whose clock input load equals that of ``ICGx1``.
+past the 60 ps limit. The gates' test pin is ``scan_en``. The tree stops at a gate's clock input, so nothing
+buffers the gate's output. In run R09 ring bank 1's ``ICGx1`` drove its pin at 314.6 ps at SS against the 320 ps
+limit, although it stood within 5 um of the pin: an ``ICGx1`` alone gives about 235 ps into 25 fF at SS. From
+release 1.1 each macro clock gate is an ``ICGx3``, whose clock input load equals that of ``ICGx1``, and is placed
+beside its pin, just outside the halo, after global placement (``scripts/macro_clock_gates.tcl``).
 
 All signal pins of both macros are on the left edge on M4. The regfile has its read data in the lowest 9 um, then
 write data, addresses and write masks, with the clocks and enables at the top. The ring macro has its read data in

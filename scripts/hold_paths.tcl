@@ -43,11 +43,6 @@ read_liberty $libraries/fakeregfile_128x64.lib
 read_liberty $libraries/fakeram7_256x256.lib
 read_db [setting HOLD_ODB]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc [setting HOLD_SDC]
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 source [setting PLATFORM_DIR]/setRC.tcl
 set parasitics [setting HOLD_PARASITICS]
@@ -69,21 +64,39 @@ switch -- $parasitics {
   }
 }
 
+# CONSTRAINTS
+# Read once the parasitics are in, since the port budgets count from the mean clock arrival at the port registers.
+set ::clock_tree_built 1
+read_sdc [setting HOLD_SDC]
+set_propagated_clock [all_clocks]
+
 # PATHS
-# One path per endpoint, worst first. The launch clock arrival is the arrival at the first point of the path (the
-# register's clock pin); the capture clock arrival is the target clock's arrival at the capture pin.
+# One path per endpoint, worst first, with the early clock arrival at the launch register's clock pin (zero from an
+# input port) and the late clock delay to the capture pin.
+# Every path is read before any pin is asked for its arrival, since that query runs a new search and frees the
+# path ends found so far.
+set rows {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+  set first [get_property [lindex [get_property $path_end points] 0] pin]
+  set start ""
+  if {[$first instance] ne "NULL"} {
+    set start [get_full_name [$first instance]]
+  }
+  lappend rows [list [get_full_name [get_property $path_end endpoint]] [get_full_name $first] $start \
+    [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end data_arrival_time]] \
+    [sta::time_sta_ui [$path_end target_clk_delay]] [sta::time_sta_ui [$path_end data_required_time]]]
+}
 set out [open [setting HOLD_REPORT] w]
 puts $out "endpoint\tstartpoint\tslack_ps\tdata_arrival_ps\tlaunch_clock_ps\tcapture_clock_ps\trequired_ps"
 set written 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-  set points [get_property $path_end points]
-  set first [lindex $points 0]
-  set launch [sta::time_sta_ui [get_property $first arrival]]
-  set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
-  set required [sta::time_sta_ui [$path_end data_required_time]]
-  set capture [sta::time_sta_ui [$path_end target_clk_arrival]]
-  puts $out [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" [get_full_name [get_property $path_end endpoint]] \
-    [get_full_name [get_property $first pin]] [sta::time_sta_ui [$path_end slack]] $arrival $launch $capture $required]
+foreach row $rows {
+  lassign $row endpoint startpoint start slack arrival capture required
+  set launch 0.0
+  if {$start ne "" && [llength [get_pins -quiet $start/CLK]] == 1} {
+    set launch [get_property [get_pins $start/CLK] arrival_min_rise]
+  }
+  puts $out [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $endpoint $startpoint $slack $arrival $launch $capture \
+    $required]
   incr written
 }
 close $out

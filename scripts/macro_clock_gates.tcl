@@ -1,11 +1,12 @@
 # Macro clock gates placed at their macro clock pins, before detailed placement.
 #
-# Global placement puts each macro's clock gate among the logic of its enable. In run R09 the gate of ring bank 1
-# drove its macro's clock pin, in the macro's corner, over a long wire, and that pin's slew was 314.6 ps at SS
-# against the 320 ps limit. The tree stops at the gate's clock input, so no buffer is added below it. Each gate
-# that drives a macro clock pin is therefore moved next to that pin, just outside the macro's halo, and given
-# OBAN_MACRO_GATE_CELL, whose clock input load equals that of ICGx1 (2.1 fF), so the tree sees no change. The
-# enable path to the moved gate is repaired with the rest in the stages that follow.
+# In run R09 the ICGx1 of ring bank 1 drove its macro's 25 fF clock pin at 314.6 ps at SS against the 320 ps limit.
+# Global placement had put every macro clock gate within about 5 um of its pin, and an ICGx1 alone gives about
+# 235 ps into that load at SS, so the drive was short, not the wire. The tree stops at the gate's clock input, and
+# no buffer is added below it. Each gate that drives a macro clock pin therefore becomes OBAN_MACRO_GATE_CELL, whose
+# clock input load equals that of ICGx1 (2.1 fF), so the tree sees no change, and it is placed beside its pin, just
+# outside the macro's halo, so the wire stays short. The enable path to the gate is repaired with the rest in the
+# stages that follow.
 
 set block [ord::get_db_block]
 set gate_cell [expr {[info exists ::env(OBAN_MACRO_GATE_CELL)] ? $::env(OBAN_MACRO_GATE_CELL) : "ICGx3_ASAP7_75t_L"}]

@@ -1,7 +1,7 @@
-# Usage: CHECK_ODB=final.odb CHECK_SDC=mode.sdc CHECK_SPEF=final.spef CHECK_REPORT=out.txt PLATFORM_DIR=...
-#        [CHECK_CORNER=slow|typical|fast] openroad -exit macro_clock_slew.tcl
+# Usage: CHECK_ODB=final.odb CHECK_SDC=mode.sdc CHECK_SPEF=final.spef|global_routing CHECK_REPORT=out.txt
+#        PLATFORM_DIR=... [CHECK_CORNER=slow|typical|fast] openroad -exit macro_clock_slew.tcl
 #
-# The slew at every macro clock pin, with its driver and the wire to it, at one corner. A report, not a check: the
+# The slew at every macro clock pin, with its driver and the driver's distance from it, at one corner. A report, not a check: the
 # 320 ps limit on these pins is sign-off's.
 
 proc setting {name {default ""}} {
@@ -11,7 +11,7 @@ proc setting {name {default ""}} {
   return $default
 }
 foreach name {CHECK_ODB CHECK_SDC CHECK_SPEF CHECK_REPORT PLATFORM_DIR} {
-  if {[setting $name] eq "" || ($name ne "CHECK_REPORT" && ![file exists [setting $name]])} {
+  if {[setting $name] eq "" || ($name ni {CHECK_REPORT CHECK_SPEF} && ![file exists [setting $name]])} {
     puts "FAIL $name is not set or names no file"
     exit 1
   }
@@ -41,16 +41,24 @@ foreach vt {LVT SLVT RVT} {
 read_liberty $libraries/fakeregfile_128x64.lib
 read_liberty $libraries/fakeram7_256x256.lib
 read_db [setting CHECK_ODB]
+if {[setting CHECK_SPEF] eq "global_routing"} {
+  source [setting PLATFORM_DIR]/setRC.tcl
+  estimate_parasitics -global_routing
+} elseif {[file isfile [setting CHECK_SPEF]]} {
+  read_spef [setting CHECK_SPEF]
+} else {
+  puts "FAIL CHECK_SPEF [setting CHECK_SPEF] is neither a file nor global_routing"
+  exit 1
+}
 set ::clock_tree_built 1
 read_sdc [setting CHECK_SDC]
 set_propagated_clock [all_clocks]
-read_spef [setting CHECK_SPEF]
 
 # MACRO CLOCK PINS
 set block [ord::get_db_block]
 set out [open [setting CHECK_REPORT] w]
 puts $out [format "# macro clock pin slew at %s (%s), %s" $kit_corner [setting CHECK_ODB] [setting CHECK_SPEF]]
-puts $out [format "%-40s %-6s %-44s %-20s %8s %8s" pin edge driver cell wire_um slew_ps]
+puts $out [format "%-40s %-6s %-44s %-20s %11s %8s" pin edge driver cell distance_um slew_ps]
 set found 0
 set worst 0.0
 foreach inst [$block getInsts] {
@@ -62,22 +70,22 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins [$iterm getName /]]
-    set slew [sta::time_sta_ui [get_property $pin slew_max_rise]]
+    set slew [get_property $pin slew_max_rise]
     set net [$iterm getNet]
     set driver ""
     set cell ""
-    set length 0.0
+    set distance 0.0
+    set pin_box [$iterm getBBox]
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getName /]
         set cell [[[$other getInst] getMaster] getName]
+        set box [$other getBBox]
+        set distance [ord::dbu_to_microns [expr {abs([$box xCenter] - [$pin_box xCenter]) + \
+          abs([$box yCenter] - [$pin_box yCenter])}]]
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set length [ord::dbu_to_microns [$wire getLength]]
-    }
-    puts $out [format "%-40s %-6s %-44s %-20s %8.1f %8.1f" [$iterm getName /] rise $driver $cell $length $slew]
+    puts $out [format "%-40s %-6s %-44s %-20s %11.1f %8.1f" [$iterm getName /] rise $driver $cell $distance $slew]
     set worst [expr {max($worst, $slew)}]
     incr found
   }
