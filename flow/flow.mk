@@ -225,10 +225,17 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6
 VIEWS_CHECK_WORK ?= $(FLOW_BUILD)/views_check
 VIEWS_CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_CHECK_ENV = CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_CHECK_WORK) CHECK_ODB=$(VIEWS_CHECK_ODB) \
-	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) OBAN_ROOT=$(CURDIR)
+	PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) OBAN_ROOT=$(CURDIR) CHECK_REFERENCE_LEF=$(CURDIR)/$(VIEWS_REFERENCE_LEF)
+
+# The abstract of release 1.0, rebuilt from its tag through global placement, against which the pins and the size
+# are held, so that the top's floorplan need not move.
+VIEWS_REFERENCE_TAG ?= v1.0
+VIEWS_REFERENCE_LEF ?= $(FLOW_BUILD)/reference/oban_rcd_$(VIEWS_REFERENCE_TAG).lef
+$(VIEWS_REFERENCE_LEF):
+	scripts/pins_reference.sh $(VIEWS_REFERENCE_TAG) $(FLOW_BUILD)/reference
 VIEWS_CHECK_TOOL = -no_init -no_splash -threads 2 -exit scripts/check_views.tcl
 
-views-check: $(FLOW_PLATFORM).removed
+views-check: $(FLOW_PLATFORM).removed $(VIEWS_REFERENCE_LEF)
 	rm -rf $(VIEWS_CHECK_WORK)
 	mkdir -p $(VIEWS_CHECK_WORK)
 	status=0; \
@@ -249,7 +256,7 @@ views-check: $(FLOW_PLATFORM).removed
 	echo "views-check: PASS"
 
 # Bad copies of the views in build/, each of which the check must fail.
-views-check-faults: $(FLOW_PLATFORM).removed
+views-check-faults: $(FLOW_PLATFORM).removed $(VIEWS_REFERENCE_LEF)
 	tests/views/run.sh $(VIEWS_DIR) $(FLOW_BUILD)/views_faults
 
 flow-clean:

@@ -3,6 +3,7 @@
 #        CHECK_STEP=model CHECK_CORNER=slow|fast CHECK_VIEWS=handoff CHECK_WORK=dir PLATFORM_DIR=...
 #          openroad -exit check_views.tcl
 #        CHECK_STEP=layout CHECK_VIEWS=handoff CHECK_WORK=dir CHECK_ODB=6_final.odb OBAN_ROOT=...
+#        [CHECK_REFERENCE_LEF=earlier release's abstract]
 #          openroad -exit check_views.tcl
 # The block step must run at both corners before the model and layout steps, which read its tables from CHECK_WORK.
 
@@ -550,6 +551,73 @@ if {[catch {
     }
     if {!$wrong} {
       puts "PASS pins: $signal_pins signal pins, each on the edge and layer that flow/pins.tcl gives it"
+    }
+
+    # Reference abstract
+    # With CHECK_REFERENCE_LEF (an earlier release's abstract), the size and every signal pin's layer and shapes must
+    # equal it, so that the top's floorplan need not move.
+    if {[setting CHECK_REFERENCE_LEF] ne ""} {
+      require_file [setting CHECK_REFERENCE_LEF]
+      set stream [open [setting CHECK_REFERENCE_LEF]]
+      set reference_text [read $stream]
+      close $stream
+      set differ 0
+      set new_size ""
+      set old_size ""
+      regexp -line {^\s*SIZE\s+(.*?)\s*;} $text -> new_size
+      regexp -line {^\s*SIZE\s+(.*?)\s*;} $reference_text -> old_size
+      if {$new_size eq "" || $new_size ne $old_size} {
+        fail "reference: LEF size '$new_size' differs from '$old_size' in [setting CHECK_REFERENCE_LEF]"
+        incr differ
+      }
+      proc pin_shapes {lef_text} {
+        set pins {}
+        set name ""
+        foreach line [split $lef_text "\n"] {
+          if {$name eq ""} {
+            regexp {^\s*PIN\s+(\S+)\s*$} $line -> name
+            set shapes {}
+            set supply 0
+            continue
+          }
+          if {[regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $name} {
+            if {!$supply} {
+              dict set pins $name $shapes
+            }
+            set name ""
+          } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+            set supply 1
+          } elseif {[regexp {^\s*(LAYER|RECT)\s+(.*?)\s*;} $line -> key value]} {
+            lappend shapes "$key [join $value { }]"
+          }
+        }
+        return $pins
+      }
+      set new_pins [pin_shapes $text]
+      set old_pins [pin_shapes $reference_text]
+      if {[dict size $old_pins] == 0} {
+        fail "reference: no signal pin read from [setting CHECK_REFERENCE_LEF]"
+        incr differ
+      }
+      dict for {name shapes} $old_pins {
+        if {![dict exists $new_pins $name]} {
+          fail "reference: pin $name of [file tail [setting CHECK_REFERENCE_LEF]] is missing"
+          incr differ
+        } elseif {[dict get $new_pins $name] ne $shapes} {
+          fail "reference: pin $name differs from [file tail [setting CHECK_REFERENCE_LEF]]"
+          incr differ
+        }
+      }
+      dict for {name shapes} $new_pins {
+        if {![dict exists $old_pins $name]} {
+          fail "reference: pin $name is not in [file tail [setting CHECK_REFERENCE_LEF]]"
+          incr differ
+        }
+      }
+      if {!$differ} {
+        puts "PASS reference: size $new_size and [dict size $new_pins] signal pins, layers and shapes equal\
+          [setting CHECK_REFERENCE_LEF]"
+      }
     }
 
     # Supply pins

@@ -51,10 +51,15 @@ if [ $? -ne 0 ] || cmp -s "$views/oban_rcd.lef" "$out/pin_moved/oban_rcd.lef"; t
   exit 1
 fi
 
+# The same moved pin, judged for the reference abstract's pins
+copy pin_moved_reference oban_rcd.lef
+cp "$out/pin_moved/oban_rcd.lef" "$out/pin_moved_reference/oban_rcd.lef"
+
 # CHECKS
 # Each copy must fail, and fail on the fault put into it.
 failed=0
-for case in "slow_as_fast:^FAIL fast hold, outputs" "pin_moved:^FAIL LEF pin hit_valid is on east M"; do
+for case in "slow_as_fast:^FAIL fast hold, outputs" "pin_moved:^FAIL LEF pin hit_valid is on east M" \
+  "pin_moved_reference:^FAIL reference: pin hit_valid differs"; do
   name="${case%%:*}"
   expected="${case#*:}"
   log="$out/$name.log"
