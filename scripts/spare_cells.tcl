@@ -237,6 +237,8 @@ puts $report "# cluster zone x_um y_um clock cells (scripts/spare_cells.tcl)"
 set total 0
 set area 0.0
 set index 0
+set held {}
+set held_nets {}
 foreach centre $::centres zone $zones {
   lassign $centre cx cy
   set tag [format "spare_c%02d" $index]
@@ -291,13 +293,33 @@ foreach centre $::centres zone $zones {
     incr x [[$inst getMaster] getWidth]
     set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
     if {![string match DFF* [[$inst getMaster] getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
+      lappend held [$inst getName]
     }
   }
-  set_dont_touch [get_nets ${tag}_tie]
+  lappend held_nets ${tag}_tie
   incr total [llength $cells]
   puts $report [format "%s %s %.2f %.2f %s %d" $tag $zone $cx $cy $clock [llength $cells]]
   incr index
 }
 close $report
+
+# SUPPLIES AND DONT_TOUCH
+# global_connect skips a dont_touch instance, so the supplies are joined first.
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  if {![string match spare_c* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  utl::error FLW 973 "$open_supplies supply pins of spare cells are not connected"
+}
+set_dont_touch [get_cells $held]
+set_dont_touch [get_nets $held_nets]
 puts [format "OBAN: %d spare cells in %d clusters, %.1f um2" $total [llength $::centres] $area]
