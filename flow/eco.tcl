@@ -41,7 +41,7 @@ proc oban_env { name default } {
 }
 
 set setup_margin [oban_env OBAN_ECO_SETUP_MARGIN_PS 15]
-set hold_margin [oban_env OBAN_ECO_HOLD_MARGIN_PS 5]
+set hold_margin [oban_env OBAN_ECO_HOLD_MARGIN_PS 8]
 set setup_guard [oban_env OBAN_ECO_SETUP_GUARD_PS 60]
 set max_rounds [oban_env OBAN_ECO_ROUNDS 12]
 set report_file $::env(REPORTS_DIR)/5_4_eco.rpt

@@ -1,7 +1,7 @@
 # Usage: CHECK_ODB=final.odb CHECK_SDC=mode.sdc CHECK_SPEF=final.spef|global_routing CHECK_REPORT=out.txt
 #        PLATFORM_DIR=... [CHECK_CORNER=slow|typical|fast] openroad -exit macro_clock_slew.tcl
 #
-# The slew at every macro clock pin, with its driver and the driver's distance from it, at one corner. A report, not a check: the
+# The slew at every macro clock pin and at its driver's output, with the driver's distance from it, at one corner. A report, not a check: the
 # 320 ps limit on these pins is sign-off's.
 
 proc setting {name {default ""}} {
@@ -58,7 +58,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out [open [setting CHECK_REPORT] w]
 puts $out [format "# macro clock pin slew at %s (%s), %s" $kit_corner [setting CHECK_ODB] [setting CHECK_SPEF]]
-puts $out [format "%-40s %-6s %-44s %-20s %11s %8s" pin edge driver cell distance_um slew_ps]
+puts $out [format "%-40s %-6s %-44s %-20s %11s %8s %13s" pin edge driver cell distance_um slew_ps driver_slew_ps]
 set found 0
 set worst 0.0
 foreach inst [$block getInsts] {
@@ -70,23 +70,32 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins [$iterm getName /]]
+    set edge rise
     set slew [get_property $pin slew_max_rise]
+    if {[get_property $pin slew_max_fall] > $slew} {
+      set edge fall
+      set slew [get_property $pin slew_max_fall]
+    }
     set net [$iterm getNet]
     set driver ""
+    set driver_slew 0.0
     set cell ""
     set distance 0.0
     set pin_box [$iterm getBBox]
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getName /]
+        set driver_pin [get_pins $driver]
+        set driver_slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
         set cell [[[$other getInst] getMaster] getName]
         set box [$other getBBox]
         set distance [ord::dbu_to_microns [expr {abs([$box xCenter] - [$pin_box xCenter]) + \
           abs([$box yCenter] - [$pin_box yCenter])}]]
       }
     }
-    puts $out [format "%-40s %-6s %-44s %-20s %11.1f %8.1f" [$iterm getName /] rise $driver $cell $distance $slew]
-    set worst [expr {max($worst, $slew)}]
+    puts $out [format "%-40s %-6s %-44s %-20s %11.1f %8.1f %13.1f" [$iterm getName /] $edge $driver $cell $distance $slew \
+      $driver_slew]
+    set worst [expr {max($worst, $slew, $driver_slew)}]
     incr found
   }
 }
