@@ -287,6 +287,75 @@ release. ``make release-check`` and the flow's release check find no reference t
 platform copy, the flow's inputs, any netlist or any database. Both macros have a typical timing view only, which
 serves both corners with sign-off's 10% derate.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers hold 50 clusters of spare cells for metal-only fixes, 35 cells each, so that
+every standard-cell point of the core lies within 20 um of a cluster centre. Each cluster has four ``INVx2``, two
+``INVx4``, three ``NAND2x1``, one ``NAND2x2``, three ``NOR2x1``, one ``NOR2x2``, two each of ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``OAI22x1`` and ``AO22x1`` (the 2:1 mux with an inverter on its select), one ``XOR2x1``,
+one ``XNOR2x1``, two ``BUFx2``, two ``BUFx4f``, four ``DFFHQNx1`` and one ``TIELOx1``, all LVT. Every input is on
+the cluster's tie cell and every output is open. The instances are named ``spare_cNN_KIND_N`` (for example
+``spare_c07_nand_2``), and the cluster list with places is ``spare_cells.txt`` among the flow's reports.
+
+.. list-table:: Clusters by zone, from the placed database of commit d112f5f
+   :header-rows: 1
+
+   * - zone (unit with the most cells within 12 um)
+     - clusters
+     - gates
+     - registers on core_clk
+     - registers on fab_clk
+   * - west port register columns (within 15 um of the west edge)
+     - 5
+     - 150
+     - 20
+     - 0
+   * - window
+     - 13
+     - 390
+     - 52
+     - 0
+   * - intake
+     - 1
+     - 30
+     - 4
+     - 0
+   * - ring (replay)
+     - 8
+     - 240
+     - 32
+     - 0
+   * - aligner
+     - 2
+     - 60
+     - 8
+     - 0
+   * - scheduler and queue
+     - 9
+     - 270
+     - 36
+     - 0
+   * - tracker
+     - 7
+     - 210
+     - 28
+     - 0
+   * - bridge and CSR
+     - 5
+     - 150
+     - 16
+     - 4
+   * - all
+     - 50
+     - 1,500
+     - 196
+     - 4
+
+Gate counts leave out the tie cells, one a cluster. The east port registers have no column of their own; the clusters at 252 um
+(tracker and aligner) stand within 12 um of the east edge. A metal fix joins a spare's inputs to real nets by
+cutting it from the tie net, and a spare register's clock pin is already on a leaf of the tree.
+
 Sign-off and open items
 -----------------------
 

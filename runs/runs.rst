@@ -131,3 +131,25 @@ the tree in R06). The record of each run is beside this table.
      - 11,736
      - 4,479 in the final netlist
      - r09_release/README.rst
+   * - R10
+     - 58a1c23 (frozen), release 1.0 (82b8709) rebuilt
+     - make route from a clean clone, v1.0's ECO and finish, signoff run --only timing
+     - +30.1 (after ECO)
+     - 0
+     - +2.3 (FF, func and shift; -7.5 before the ECO, 45 RVT swaps as in R09)
+     - 0
+     - 0 (router)
+     - not measured
+     - 4,479 in the final netlist
+     - r10_hold_study/README.rst
+   * - R10 ECO trial
+     - 58a1c23 (frozen), R10's routed database, ECO of 5066161
+     - incremental ECO at an 8 ps hold margin, signoff run --only frozen,timing
+     - +30.1
+     - 0
+     - +8.0 (FF, func and shift; 238 RVT swaps, 1 SLVT to LVT, 1 hold buffer)
+     -
+     - 0 (router, 2 nets)
+     - not measured
+     - 4,479 and 1 ECO buffer
+     - r10_hold_study/README.rst

@@ -27,6 +27,13 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
 PASS oban_rcd: 30 passed` and all nine own checks pass, port clock among them. Every figure below comes from run R09
 unless another source is named.
 
+**Release 1.1: in preparation, not yet built.** Release 1.0 stays as tagged (v1.0 at 82b8709). Release 1.1 keeps
+the RTL of 58a1c23, the ports, the pins and the outline, and adds spare cells for metal-only fixes, an ECO stage
+that routes only the nets it changes, more hold margin at FF for the top's flat timing, and stronger macro clock
+gates. All four are in the flow from commit c27fbb9 on. They were judged at global route and on a copy of a routed
+database (runs/r10_hold_study), but no full run of the release 1.1 flow has been made yet, so none of its figures
+below come from a routed block. Every figure in the table is release 1.0's (run R09).
+
 | target (specification) | measured | run |
 | --- | --- | --- |
 | core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +30.1 ps func SS, +52.3 ps shift SS; hold +2.3 ps at FF, +12.7 ps TT, +19.6 ps SS | R09 |
@@ -63,6 +70,12 @@ unless another source is named.
   netlist against 10,715 in R07.
 - Hold at FF: the ECO's RVT step swaps the launch register and the LVT cells of a hold path that is still short to
   their RVT twins, with no wire changed; -7.5 ps before it, +2.3 ps after it in R09 (45 swaps).
+- A second clean run of release 1.0 (fresh clone of 82b8709, empty build folder, `make signoff` at 8 threads) gave
+  `SIGNOFF PASS oban_rcd: 30 passed` and 9 of 9 own checks, with every figure equal to R09's, in 3 h 31 min. Run
+  R10 rebuilt the same commit through route here and matched R09's timing (runs/r10_hold_study).
+- The ECO's hold-buffer round routes only its own nets, every other wire held (`flow/eco_route.tcl`). Sign-off's
+  `[frozen]` check now measures the ECO against the routed database it starts from; on the trial copy it added 1
+  cell, moved none and rerouted 2 nets.
 - The own checks on R09's build: scan shift through all 16 chains of the final netlist, four-state reset, Vt mix,
   floorplan, port clock, release check and latency bound, all nine passing in `make signoff` at ccd4631 (see Open
   for the first attempt).
@@ -72,13 +85,16 @@ unless another source is named.
 
 ### Open
 
-- The FF hold margin is thin: +2.3 ps on the scan link `u_replay.write_data_b0[29]` to
-  `u_scheduler.g_entry[5].span_q[9]/SI`, whose launch register is RVT now. The next fix would be a hold buffer,
-  and the ECO's buffer round stays off because its detailed route reworks the whole block (runs/r07_closure).
+- Release 1.0's FF hold margin is thin: +2.3 ps on the scan link `u_replay.write_data_b0[29]` to
+  `u_scheduler.g_entry[5].span_q[9]/SI`, and hold inside a block can read 4 to 6 ps worse in the top's flat timing.
+  The cause is the global-route estimate, which overrates short data wires (runs/r10_hold_study). Release 1.1
+  repairs hold at global route once more on corrected wire figures and lets the ECO buffer what is left with an
+  8 ps margin; on a copy of R10's routed block the ECO alone gave +8.0 ps at sign-off with setup unchanged.
 - In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
   view of the kit to its glob, and it stopped. Fixed in 27d3480; it passes on the same build there and at ccd4631.
-- R09's stages through detailed route ran at 4cfee53 and the rest at 9afc32a in one build folder (see Status). No
-  second run from an empty folder at 9afc32a or later has been made.
+- Release 1.1 has not had its full run. Its spare cells, macro clock gates and hold repair at global route were
+  judged at global route only, and its incremental ECO on a copy of run R10's routed database, where it buffered
+  one endpoint (runs/r10_hold_study).
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
   clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
@@ -106,12 +122,13 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 | `make scan` | scan shift simulation through every chain of the placed netlist (about five minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages to GDS; each reruns only when its inputs' content changes |
 | `make flow-ci` | the flow through global placement and its checks |
-| `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about three hours at 8 threads, two of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN=4` lets the ECO stage add hold buffers (off by default, see the open items) |
+| `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about three hours at 8 threads, two of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN` sets the ECO's hold-buffer passes (4 by default, 0 for none) |
 | `make signoff-release` | `signoff run --release` on the same build, after `make signoff`: nothing may be open |
 | `make flow-image-routed`, `make flow-congestion` | the routed picture and the global-route congestion map |
+| `make flow-macro-clock` | the slew at every macro clock pin and at its gate's output, at SS and TT, on the final database with its extracted parasitics (a report) |
 | `make flow-clock-slew` | the register clock-pin slew at TT on the clock tree and global-route databases, with estimated wires (a report for judging a tree before routing, not a check) |
 | `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), the commit and their SHA-256 in `MANIFEST.txt`, then `make views-check` |
-| `make views-check`, `make views-check-faults` | the own check of the views, and the same check on two bad copies, which it must fail |
+| `make views-check`, `make views-check-faults` | the own check of the views, against release 1.0's pins and size too, and the same check on three bad copies, which it must fail; the first call builds release 1.0's abstract from tag v1.0 through global placement (about 10 minutes) |
 
 `build/` is a scratch folder; link it to a cache folder if you like. CI starts from an empty one.
 
@@ -133,7 +150,9 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 
 ## Runs
 
-runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R09
+runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R10
+(runs/r10_hold_study) rebuilt release 1.0 and holds the hold study, the macro clock slews before their fix and the
+first trial of the incremental ECO. Run R09
 (runs/r09_release) is the signed-off run of release 1.0: the table of R08 to R09 by class, the ECO's RVT step and
 its trial on R08's database, and the release steps. Run R08 (runs/r08_closure) has the clock-pin slew trials and the
 restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
