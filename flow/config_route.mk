@@ -19,6 +19,12 @@ export SETUP_SLACK_MARGIN = 20
 # GLOBAL ROUTE
 # Clock nets route on M4 to M7, as the tree was built and repaired for (flow/grt_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(OBAN_ROOT)/flow/grt_pre.tcl
+# After the stage's repair, hold is repaired again with every layer's wire R and C at 0.8 times the platform's,
+# which tracked the extraction after detailed route in run R09's design (flow/grt_post.tcl). Nets whose driver has
+# less setup slack than the guard on the platform's figures are left out, as the ECO does with its own 60 ps guard.
+export POST_GLOBAL_ROUTE_TCL = $(OBAN_ROOT)/flow/grt_post.tcl
+export OBAN_GRT_HOLD_RC_SCALE = 0.8
+export OBAN_GRT_HOLD_SETUP_GUARD_PS = 60
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(OBAN_ROOT)/flow/final_pre.tcl

@@ -21,7 +21,7 @@ FLOW_CTS_IN = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/confi
 	flow/cts_pre.tcl flow/cts_post.tcl flow/oban_rcd.sdc constraints/oban_rcd_func.sdc scripts/clock_split.tcl \
 	scripts/scan_restitch.tcl
 FLOW_GRT_IN = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/orfs.mk flow/config_route.mk \
-	flow/grt_pre.tcl
+	flow/grt_pre.tcl flow/grt_post.tcl scripts/scale_rc.tcl
 FLOW_ROUTE_IN = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk flow/config_route.mk
 FLOW_ECO_IN = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/orfs.mk \
 	flow/config_route.mk flow/config_eco.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl \

@@ -1,5 +1,6 @@
 # Usage: HOLD_ODB=db.odb HOLD_SDC=mode.sdc HOLD_PARASITICS=global_routing|placement|FILE.spef HOLD_REPORT=out.tsv
-#        PLATFORM_DIR=... [HOLD_CORNER=fast|slow] [HOLD_COUNT=100] openroad -exit hold_paths.tcl
+#        PLATFORM_DIR=... [HOLD_CORNER=fast|slow] [HOLD_COUNT=100] [HOLD_RC_SCALE=factor on the layers' wire R and C]
+#        openroad -exit hold_paths.tcl
 #
 # The worst hold endpoints at one corner, each with its launch and capture clock arrivals, so that runs of the same
 # block with different parasitics can be compared path by path (scripts/hold_compare.py).
@@ -49,6 +50,10 @@ set parasitics [setting HOLD_PARASITICS]
 switch -- $parasitics {
   global_routing {
     set_wire_rc -clock -layer M5
+    if {[setting HOLD_RC_SCALE] ne ""} {
+      source [file join [file dirname [info script]] scale_rc.tcl]
+      oban_scale_layer_rc [setting PLATFORM_DIR]/setRC.tcl [setting HOLD_RC_SCALE]
+    }
     estimate_parasitics -global_routing
   }
   placement {

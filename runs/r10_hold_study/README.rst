@@ -102,8 +102,12 @@ buffers and took the platform-figure setup WNS from +20.0 to +5.4 ps, because on
 (``flow/grt_post.tcl``) therefore keeps every net whose driver has too little setup slack on the platform's
 figures out of the hold repair; the ECO handles those endpoints on extracted wires. With a 40 ps guard (2,531 nets
 kept out) it added 310 hold buffers, took the corrected-figure hold WNS from -7.8 to +10.0 ps, and left the
-platform-figure setup WNS at +18.1 ps (+20.0 before it) and hold at +9.9 ps. The guard is now 60 ps, the ECO's own
-setup guard for hold fixes.
+platform-figure setup WNS at +18.1 ps (+20.0 before it) and hold at +9.9 ps. With the guard at 60 ps, the ECO's
+own setup guard for hold fixes, 6,735 nets were kept out and the repair added 307 hold buffers (232 in the stage's
+own repair before it); corrected-figure hold went from -7.8 to +10.0 ps, and on the platform's figures setup read
++19.3 ps and hold +9.9 ps. That setting is the flow's (``OBAN_GRT_HOLD_SETUP_GUARD_PS``). At that global route the
+spare cells had every supply pin connected, and the macro clocks read 81.9 to 86.3 ps at the pins and 108.9 to
+113.7 ps at the gates' outputs at SS (``ICGx3``, 2.5 to 4.7 um from the pins).
 
 The incremental ECO on a routed copy
 ------------------------------------
@@ -188,8 +192,9 @@ within 2.4 to 5.2 um of its pin, and the drive sets the slew.
      - 149.0 to 152.4
      - 198.6 to 202.9
 
-With ``ICGx3`` gates beside the pins, the design of release 1.1 reads 82.0 to 86.3 ps at the pins at SS after
-global route (estimated wires); the figures after routing come with the release run.
+With ``ICGx3`` gates beside the pins, the design of release 1.1 reads 81.9 to 86.3 ps at the pins and 108.9 to
+113.7 ps at the gates' outputs at SS after global route (estimated wires); the figures after routing come with
+the release run.
 
 Not done here
 -------------
