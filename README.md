@@ -30,7 +30,7 @@ unless another source is named.
 **Release 1.1: in preparation, not yet built.** Release 1.0 stays as tagged (v1.0 at 82b8709). Release 1.1 keeps
 the RTL of 58a1c23, the ports, the pins and the outline, and adds spare cells for metal-only fixes, an ECO stage
 that routes only the nets it changes, more hold margin at FF for the top's flat timing, and stronger macro clock
-gates. All four are in the flow from the commit that adds `flow/grt_post.tcl` on. They were judged at global route and on a copy of a routed
+gates. All four are in the flow from commit 6bc6d5a on. They were judged at global route and on a copy of a routed
 database (runs/r10_hold_study), but no full run of the release 1.1 flow has been made yet, so none of its figures
 below come from a routed block. Every figure in the table is release 1.0's (run R09).
 
