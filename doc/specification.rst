@@ -693,6 +693,11 @@ That leaves about 925 ps for logic and wire between flops. Into a macro pin, the
   The aligner gets its own cycle.
 * Every macro input needs 50 ps of hold at every corner, and the gated macro clock arrives late by a gate. This costs
   about one buffer on each driven macro input: 8 x 80 regfile inputs and 2 x 266 ring inputs, about 1,200 buffers.
+* Hold at FF is repaired to 10 ps beyond the 8 ps uncertainty after the tree and at global route, then once more at
+  global route on wire figures at 0.8 times the platform's, which track the extraction on short nets, leaving out
+  nets with under 60 ps of setup slack. The ECO on the routed block takes every FF hold path to 8 ps with Vt swaps
+  and hold buffers whose nets alone are routed. The top times the block flat, where hold inside a block can read
+  4 to 6 ps worse than in the block alone, so the block's own worst FF hold is held at +6 ps or more.
 * LVT is used for flops and logic, the clock tree's buffers are SLVT, and SLVT elsewhere only where repair needs
   it, at most 32% of cells. The ECO on the routed block may put a short hold path's launch flop and LVT cells on
   their RVT twins, which share the LVT outline (45 cells in run R09).
@@ -796,7 +801,10 @@ of 263.52 x 130.68 um, inset 1.08 um on every side, at 58.8% utilization with th
 
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 Flow and constraint changes go on as before and rebuild the database from the stage they touch. Late fixes on the
-routed database are scripted ECO stages of the flow (``flow/eco.tcl``), so that ``make`` repeats them.
+routed database are scripted ECO stages of the flow (``flow/eco.tcl``), so that ``make`` repeats them. The ECO
+changes only what it must: new cells are legalized with every other cell locked, fill makes way only around them,
+and only their nets are routed, with every other wire held (``flow/eco_route.tcl``). Sign-off's ``[frozen]`` check
+holds each run's ECO to that against the routed database it starts from.
 
 The window model leaves out a second flow and rule pair, more than one queue entry and more than one set, which ran
 past five minutes. Two pairs matter only through the equality compare, which the window unit bench covers.
