@@ -367,6 +367,10 @@ figures include sign-off's derates; the Liberty's clock tree paths above do not.
 
 Items that the top level should know:
 
+* Release 1.1 holds the block's worst FF hold at +6 ps or more beyond its 8 ps hold uncertainty, so that the 4 to
+  6 ps that flat timing at the top can take from hold inside a block leaves it met. That is the block's share of
+  flat hold; the top keeps its own margin for its clock skew to the block's pins. The release 1.1 figures come with
+  its run; the figures below are release 1.0's.
 * The worst hold slack inside the block is +2.3 ps at FF, on one scan link between two gated clock trees
   (``u_replay.write_data_b0[29]`` to ``u_scheduler.g_entry[5].span_q[9]``). It is met, but a top level that adds
   clock uncertainty at this block's clock pins beyond the block's own 8 ps of hold uncertainty should time the block
