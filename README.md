@@ -159,7 +159,7 @@ restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 
 `.ci/run` passed from a clean clone of 4ed2ebe with an empty HOME in 31 minutes (5 of 5 steps: function 873 s,
 flow through global placement 854 s, early 99 s, restitch 4 s, release 5 s), with nothing else running. None of
-release 1.1's changes adds work to CI, so the rise from 25 minutes is this machine's; it is over the 25-minute aim
+release 1.1's changes adds a step to CI, and the cause of the rise from 25 minutes was not looked into; it is over the 25-minute aim
 and open. Earlier, `.ci/run` passed from a clean clone of 54dce1e with an empty HOME in 25 minutes (5 of 5 steps: function 672 s, flow
 through global placement 750 s, early 89 s, restitch 4 s, release 5 s), with nothing else running; from 9afc32a it
 also passed in 25 minutes beside R09's detailed route. The later stage targets, `make signoff`, `make views`, `make
