@@ -165,7 +165,9 @@ through global placement): ``PASS reference: size 265.68 BY 132.84 and 838 signa
 the reference, and every other item passed except slow setup at two scan inputs, where the model read 5.4 and
 5.6 ps more slack than the block (``scan_in[12]``, ``scan_in[14]``) against the check's +5 ps bound. On that copy
 1,734 cells had been swapped at the 12 ps margin. The cause was not looked into; the views of the release run
-will show whether it recurs.
+will show whether it recurs. ``make views-check-faults`` on those views: all three bad copies fail on the line
+they must (the slow model as the fast one, ``hit_valid`` moved to the east edge, and the same moved pin against
+release 1.0's abstract: ``FAIL reference: pin hit_valid differs from oban_rcd_v1.0.lef``).
 
 Macro clock slew before the fix
 -------------------------------
