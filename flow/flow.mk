@@ -109,7 +109,7 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-macro-clock flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-congestion flow-clock-slew flow-clean views \
+.PHONY: synth floorplan place flow-ci flow-checks flow-macro-clock flow-place-check flow-final-check flow-port-clock flow-release-check flow-image flow-image-routed flow-spares-image flow-congestion flow-clock-slew flow-clean views \
 	views-check views-check-faults
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -175,6 +175,13 @@ flow-image-routed: $(FLOW_RESULTS)/6_final.odb
 	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_routed_full.png IMAGE_RESOLUTION=0.4 \
 		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/image_routed.log flow/image.tcl
 	convert $(FLOW_BUILD)/oban_rcd_routed_full.png -colors 64 PNG8:$(FLOW_BUILD)/oban_rcd_routed.png
+
+# The spare-cell map of the final database: macros and the 1,750 spare cells, at 0.4 um a pixel and 16 colours.
+flow-spares-image: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/oban_rcd_spares_full.png \
+		QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/spares_image.log flow/spares_image.tcl
+	grep -q '^OBAN: [0-9]* spare cells highlighted' $(FLOW_BUILD)/spares_image.log
+	convert $(FLOW_BUILD)/oban_rcd_spares_full.png -colors 16 PNG8:$(FLOW_BUILD)/oban_rcd_spares.png
 
 # Global-route congestion of the routed block's 5_1_grt database, as a heat map over all routing layers.
 flow-congestion: $(FLOW_RESULTS)/5_1_grt.odb

@@ -124,7 +124,7 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 | `make flow-ci` | the flow through global placement and its checks |
 | `make signoff` | the block from a clean checkout to GDS, then `signoff run` with every check and the project's own checks (about three hours at 8 threads, two of them in detailed route); `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `OBAN_ECO_HOLD_CHAIN` sets the ECO's hold-buffer passes (4 by default, 0 for none) |
 | `make signoff-release` | `signoff run --release` on the same build, after `make signoff`: nothing may be open |
-| `make flow-image-routed`, `make flow-congestion` | the routed picture and the global-route congestion map |
+| `make flow-image-routed`, `make flow-spares-image`, `make flow-congestion` | the routed picture, the spare-cell map (fails when the database has no spare cell) and the global-route congestion map |
 | `make flow-macro-clock` | the slew at every macro clock pin and at its gate's output, at SS and TT, on the final database with its extracted parasitics (a report) |
 | `make flow-clock-slew` | the register clock-pin slew at TT on the clock tree and global-route databases, with estimated wires (a report for judging a tree before routing, not a check) |
 | `make views` | the hand-off views of the routed block in `build/handoff/` (GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF, both SDC files), the commit and their SHA-256 in `MANIFEST.txt`, then `make views-check` |
