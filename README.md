@@ -161,8 +161,11 @@ restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 HOME, at the lowest priority beside run R11's flow at 8 threads, it passed in 15 minutes (914 s; 5 of 5 steps: function
 768 s beside flow through global placement 808 s, early 95 s, restitch 3 s, release 5 s). With the steps in a row it
 had taken 31 minutes at 4ed2ebe (function 873 s, flow 854 s, early 99 s, restitch 4 s, release 5 s), over the
-25-minute aim; the flow step's share of the rise comes with the place stage's spare cells and macro clock gates, and
-the function step's (672 to 873 s, no change to the RTL or bench) was not looked into. Earlier, `.ci/run` passed from a clean clone of 54dce1e with an empty HOME in 25 minutes (5 of 5 steps: function 672 s, flow
+25-minute aim. The place stage gained the spare cells and macro clock gates since 54dce1e, which may account for
+the flow step's rise (750 to 854 s); neither that nor the function step's rise (672 to 873 s, with no change to the
+RTL or bench) was measured by stage.
+
+Earlier, `.ci/run` passed from a clean clone of 54dce1e with an empty HOME in 25 minutes (5 of 5 steps: function 672 s, flow
 through global placement 750 s, early 89 s, restitch 4 s, release 5 s), with nothing else running; from 9afc32a it
 also passed in 25 minutes beside R09's detailed route. The later stage targets, `make signoff`, `make views`, `make
 views-check-faults`, `make signoff-release` and the pictures ran in the checkout of run R09. `make latency` reads
