@@ -242,7 +242,9 @@ set held_nets {}
 foreach centre $::centres zone $zones {
   lassign $centre cx cy
   set tag [format "spare_c%02d" $index]
-  set tie_net [odb::dbNet_create $block ${tag}_tie]
+  # The tie net is named apart from the tie cell: a net and an instance of one name make the written Verilog
+  # netlist illegal and the SPEF's node names ambiguous.
+  set tie_net [odb::dbNet_create $block ${tag}_lo]
   set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${tag}_tie]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie]
@@ -258,9 +260,10 @@ foreach centre $::centres zone $zones {
       if {$kind eq "reg" && $clock eq "fab_clk" && $n <= $fab_registers} {
         set inst_clock fab_clk
       }
+      # The register's CLK pin has the LEF use CLOCK, every other input SIGNAL.
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         if {[$mterm getName] eq "CLK"} {
@@ -296,7 +299,7 @@ foreach centre $::centres zone $zones {
       lappend held [$inst getName]
     }
   }
-  lappend held_nets ${tag}_tie
+  lappend held_nets ${tag}_lo
   incr total [llength $cells]
   puts $report [format "%s %s %.2f %.2f %s %d" $tag $zone $cx $cy $clock [llength $cells]]
   incr index
@@ -320,6 +323,36 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 0} {
   utl::error FLW 973 "$open_supplies supply pins of spare cells are not connected"
 }
+# Every input pin of a spare cell is joined: a register's CLK to its clock net, every other input to its tie net.
+# No spare net shares its name with an instance.
+set open_inputs 0
+set clock_pins 0
+foreach inst [$block getInsts] {
+  if {![string match spare_c* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      incr open_inputs
+    } elseif {[$mterm getName] eq "CLK"} {
+      if {[$net getName] ni [lmap n [dict values $clock_nets] {$n getName}]} {
+        incr open_inputs
+      } else {
+        incr clock_pins
+      }
+    }
+  }
+}
+set clashes [lmap name $held_nets {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+if {$open_inputs > 0 || [llength $clashes] > 0} {
+  utl::error FLW 974 "$open_inputs input pins of spare cells not joined as they must be; net names equal to an instance: $clashes"
+}
+puts "OBAN: $clock_pins spare register clock pins on core_clk or fab_clk"
 set_dont_touch [get_cells $held]
 set_dont_touch [get_nets $held_nets]
 puts [format "OBAN: %d spare cells in %d clusters, %.1f um2" $total [llength $::centres] $area]
