@@ -153,3 +153,26 @@ the tree in R06). The record of each run is beside this table.
      - not measured
      - 4,479 and 1 ECO buffer
      - r10_hold_study/README.rst
+   * - R11
+     - 58a1c23 (frozen), release 1.1 flow at bbd64b3
+     - make signoff from a clean clone (SIGNOFF FAIL, 19 checks pass; spare registers unclocked and the netlist
+       illegal, fixed in 24091ae)
+     - +15.4 (after ECO; shift +59.3)
+     - 0
+     - +8.0 (FF, func and shift; +3.1 before the ECO, 60 RVT swaps)
+     - 0
+     - 0
+     - 12,075 with 224 of spare cells
+     - 6,160 in the final netlist
+     - r11_release/README.rst
+   * - R11 ECO trial
+     - R11's routed database, ECO setup margin 35 ps
+     - ECO stage only, on a copy
+     - +19.4 (3 endpoints short of 35)
+     - 0
+     - +8.0 (FF)
+     -
+     - not routed (swaps only)
+     - not measured
+     - 6,160
+     - r11_release/README.rst

@@ -27,12 +27,18 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
 PASS oban_rcd: 30 passed` and all nine own checks pass, port clock among them. Every figure below comes from run R09
 unless another source is named.
 
-**Release 1.1: in preparation, not yet built.** Release 1.0 stays as tagged (v1.0 at 82b8709). Release 1.1 keeps
-the RTL of 58a1c23, the ports, the pins and the outline, and adds spare cells for metal-only fixes, an ECO stage
-that routes only the nets it changes, more hold margin at FF for the top's flat timing, and stronger macro clock
-gates. All four are in the flow from commit 6bc6d5a on. They were judged at global route and on a copy of a routed
-database (runs/r10_hold_study), but no full run of the release 1.1 flow has been made yet, so none of its figures
-below come from a routed block. Every figure in the table is release 1.0's (run R09).
+**Release 1.1: not released; its first full run failed sign-off.** Release 1.0 stays as tagged (v1.0 at 82b8709).
+Release 1.1 keeps the RTL of 58a1c23, the ports, the pins and the outline, and adds spare cells for metal-only
+fixes, an ECO stage that routes only the nets it changes, more hold margin at FF for the top's flat timing, and
+stronger macro clock gates. Run R11 (`SIGNOFF_RECORD=1 make signoff` at 8 threads from a clean clone of bbd64b3, not
+stopped) gave `SIGNOFF FAIL oban_rcd: 19 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, power,
+ir, parasitics, constrained, faults`. Both causes were in the spare-cell script: the 200 spare registers' clock pins
+were left open, and each cluster's tie net had its tie cell's name, which makes the written netlist illegal. Both are
+fixed in 24091ae, which also stops the flow on either fault (runs/r11_release). R11 also read func setup +15.4 ps
+at SS against release 1.0's +30.1 ps, and 6,160 hold buffers against 4,479; both stay open. Its FF hold (+8.0 ps in
+both modes) and macro clock slews (80.9 to 82.6 ps at SS against 231.6 to 236.0 ps) are figures of a netlist with
+unclocked spare registers. No release 1.1 view, verdict or tag exists yet. Every figure in the table is release
+1.0's (run R09).
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -92,9 +98,11 @@ below come from a routed block. Every figure in the table is release 1.0's (run 
   8 ps margin; on a copy of R10's routed block the ECO alone gave +8.0 ps at sign-off with setup unchanged.
 - In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
   view of the kit to its glob, and it stopped. Fixed in 27d3480; it passes on the same build there and at ccd4631.
-- Release 1.1 has not had its full run. Its spare cells, macro clock gates and hold repair at global route were
-  judged at global route only, and its incremental ECO on a copy of run R10's routed database, where it buffered
-  one endpoint (runs/r10_hold_study).
+- Release 1.1 is not signed off. Its first full run (R11) failed on two spare-cell faults, fixed in 24091ae but
+  not yet through a full run. R11 also lost 14.7 ps of func setup at SS on the span-gate path that bound R09
+  (+15.4 ps; the ECO's SLVT swaps reached +19.4 ps on a copy at a 35 ps margin), and its tree's hold repair
+  inserted 5,621 buffers against R09's 4,269; the causes of both were not found (runs/r11_release). The hold
+  margin, the incremental ECO's `[frozen]` figures and the views of release 1.1 wait for that run.
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
   clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
