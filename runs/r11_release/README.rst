@@ -95,9 +95,13 @@ Setup. The worst func path is the one that bound R09 (a span descriptor through 
 gate's enable, whose last NAND2x2 drives about 20 fF of wire into the ICG's ``ENA`` at a 136 ps slew). In R09 the
 front of that path was SLVT; in R11 five of its first cells are LVT, and the ECO's setup step stopped at its 15 ps
 margin. A trial on a copy of R11's routed database with the ECO's setup margin at 35 ps (``OBAN_ECO_SETUP_MARGIN_PS``)
-made 121 swaps and reached +19.4 ps, with three endpoints still short and FF hold +8.0 ps. Swaps alone do not bring
-this path back to +30.1 ps; why global route (+19.3 ps on the platform's wire figures, as in R09) led to a lower
-routed slack than in R09 was not looked into.
+made 121 swaps and reached +19.4 ps, with three endpoints still short and FF hold +8.0 ps. Its worst path then
+(``u_window.span_desc[8]`` to the same gate) is SLVT from end to end but for the launch register and the gate. It is
+bound by its last net: a NAND2x2 drives 20.9 fF, most of it wire, into the ICG's ``ENA`` (30.8 ps of wire delay,
+a 159.9 ps slew at the pin and so a 57.1 ps setup time). R09's path ended on the same net (18.7 fF, 37.1 ps). Swaps
+alone do not bring this path back to +30.1 ps; the enable net needs a buffer or the gate a place by its driver.
+Why global route (+19.3 ps on the platform's wire figures, as in R09) led to a lower routed slack than in R09 was
+not looked into.
 
 Hold buffers. The tree's hold repair inserted 5,621 buffers against R09's 4,269. The macro clock gates are not the
 cause that was checked first: at SS the worst hold path from ring bank 1 and from window RAM 0 has 212.7 and 299.8 ps
