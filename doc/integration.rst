@@ -294,8 +294,9 @@ From release 1.1 the base layers hold 50 clusters of spare cells for metal-only 
 every standard-cell point of the core lies within 20 um of a cluster centre. Each cluster has four ``INVx2``, two
 ``INVx4``, three ``NAND2x1``, one ``NAND2x2``, three ``NOR2x1``, one ``NOR2x2``, two each of ``AOI21x1``,
 ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` and ``AO22x1`` (the 2:1 mux with an inverter on its select), one ``XOR2x1``,
-one ``XNOR2x1``, two ``BUFx2``, two ``BUFx4f``, four ``DFFHQNx1`` and one ``TIELOx1``, all LVT. Every input is on
-the cluster's tie cell and every output is open. The instances are named ``spare_cNN_KIND_N`` (for example
+one ``XNOR2x1``, two ``BUFx2``, two ``BUFx4f``, four ``DFFHQNx1`` and one ``TIELOx1``, all LVT. Every input but
+a register's clock is on the cluster's tie cell ``spare_cNN_tie`` through the net ``spare_cNN_lo``, and every output
+is open. The instances are named ``spare_cNN_KIND_N`` (for example
 ``spare_c07_nand_2``), and the cluster list with places is ``spare_cells.txt`` among the flow's reports.
 
 .. list-table:: Clusters by zone, from the placed database of commit d112f5f
@@ -354,7 +355,8 @@ the cluster's tie cell and every output is open. The instances are named ``spare
 
 Gate counts leave out the tie cells, one a cluster. The east port registers have no column of their own; the clusters at 252 um
 (tracker and aligner) stand within 12 um of the east edge. A metal fix joins a spare's inputs to real nets by
-cutting it from the tie net, and a spare register's clock pin is already on a leaf of the tree.
+cutting it from the tie net, and a spare register's clock pin is already on a leaf of the tree (all 200 on the
+tree at the clock tree stage of commit 24091ae; in run R11, before that commit, they were left open).
 
 Sign-off and open items
 -----------------------
