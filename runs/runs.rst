@@ -176,3 +176,15 @@ the tree in R06). The record of each run is beside this table.
      - not measured
      - 6,160
      - r11_release/README.rst
+   * - R11b
+     - 58a1c23 (frozen), 24091ae, R11's build through global placement
+     - clock tree and global route, then signoff run --only equiv,rtl,structure,crossings,gatesim on the global-route
+       database (all pass)
+     - -19.9 (global route, platform wire figures; +20.0 before the hold repairs)
+     - -122.1
+     - +10.0 (global route)
+     - 0
+     -
+     - not measured
+     - 5,949 (5,530 at the tree, 134 and 285 at global route)
+     - r11_release/README.rst

@@ -140,9 +140,31 @@ and queue 9, tracker 7, bridge and CSR 5. The mix and the table by zone are in t
 integration notes. In R11 the gates and ties are as planned; the
 registers were not on a clock (above).
 
+Trial of the fix at global route (R11b)
+---------------------------------------
+
+A clean clone of 24091ae, with R11's build copied up to global placement (synthesis, floorplan and global placement
+do not read the spare script), ran the place, clock tree and global route stages at 8 threads. The spare script
+joined 200 register clock pins, and all 200 spare registers are on the tree in ``4_cts.odb`` (181 on leaf buffers,
+18 on split leaf copies, one on another tree buffer). The tree's hold repair inserted 5,530 buffers, the two
+global-route repairs 134 and 285.
+
+Sign-off's netlist checks on that database, copied in as the final database (``signoff run --only
+equiv,rtl,structure,crossings,gatesim``), all pass with no new entry in ``signoff/oban_rcd.toml``: equivalence
+12,103 of 12,103 registers with the synthesized netlist and 12,116 of 12,116 with the RTL, structure 7 of 7 (no
+unlisted constant output, unread input or undriven pin), crossings 6 of 6, and gate-level simulation of both
+netlists, all twelve tests from all four starts. This is not a sign-off result: the database is not routed.
+
+Setup at global route is the open item. After the setup repair the stage read +20.0 ps; after both hold repairs,
+on the platform's wire figures, -19.9 ps with -122.1 ps of TNS (R11: +19.3 ps). The worst path is again a span
+descriptor into ``u_scheduler.g_entry[6].u_span_gate.u_icg/ENA``, and no hold buffer is on it (placement estimate,
+-67.6 ps). The span-gate enable paths move by tens of picoseconds with small changes of placement, and the guard
+of the second hold repair (nets whose driver has under 60 ps of setup slack are kept out) did not hold them here.
+The full run should not start before that path is fixed at its cause, at global route.
+
 Next
 ----
 
-A check of the fixed spares through the clock tree and global route, and sign-off's netlist checks on that
-database, come next; then one full run from a clean checkout, which is release 1.1's run. The setup loss on the
-span-gate path and the rise in hold buffers stay open until then.
+Fix the span-gate enable path at global route (a buffer on the enable net or the gate placed by its enable logic),
+judge it there with both hold repairs, then one full run from a clean checkout, which is release 1.1's run. The rise
+in hold buffers at the tree stays open until then.
