@@ -169,7 +169,9 @@ restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
 
 `.ci/run` runs the function step beside the flow steps since 8eb7051. From a clean clone of 8eb7051 with an empty
 HOME, at the lowest priority beside run R11's flow at 8 threads, it passed in 15 minutes (914 s; 5 of 5 steps: function
-768 s beside flow through global placement 808 s, early 95 s, restitch 3 s, release 5 s). With the steps in a row it
+768 s beside flow through global placement 808 s, early 95 s, restitch 3 s, release 5 s). From a clean clone of
+878a570 at normal priority, beside a global-route trial at 6 threads, it passed in 16 minutes (961 s; function 844 s
+beside flow 868 s, early 83 s, restitch 3 s, release 4 s). With the steps in a row it
 had taken 31 minutes at 4ed2ebe (function 873 s, flow 854 s, early 99 s, restitch 4 s, release 5 s), over the
 25-minute aim. The place stage gained the spare cells and macro clock gates since 54dce1e, which may account for
 the flow step's rise (750 to 854 s); neither that nor the function step's rise (672 to 873 s, with no change to the
