@@ -50,3 +50,27 @@ puts "OBAN: after global route, platform wire figures"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# SETUP ONCE MORE
+# The guard keeps the hold repair off the nets of near-critical drivers, but not off their neighbours' places. On the
+# design of 24091ae with its spare cells (run R11b), setup on the platform's figures read +20.0 ps after the stage's
+# setup repair and -19.9 ps (TNS -122.1 ps) after both hold repairs, on the span-gate enable paths. One more setup
+# repair on the platform's figures (3 cells resized, 1 cloned, 1.2 um of displacement) gave +20.0 ps with hold at
+# +10.0 ps on the same figures. Hold on the measured-wire figures is reported after it; that report was added after
+# the trial and has not run yet.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+puts "OBAN: after the last setup repair, platform wire figures"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+oban_scale_layer_rc $::env(PLATFORM_DIR)/setRC.tcl $::env(OBAN_GRT_HOLD_RC_SCALE)
+estimate_parasitics -global_routing
+puts "OBAN: hold on measured wires, after the last setup repair"
+report_worst_slack -min -digits 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
