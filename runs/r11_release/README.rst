@@ -160,11 +160,14 @@ on the platform's wire figures, -19.9 ps with -122.1 ps of TNS (R11: +19.3 ps). 
 descriptor into ``u_scheduler.g_entry[6].u_span_gate.u_icg/ENA``, and no hold buffer is on it (placement estimate,
 -67.6 ps). The span-gate enable paths move by tens of picoseconds with small changes of placement, and the guard
 of the second hold repair (nets whose driver has under 60 ps of setup slack are kept out) did not hold them here.
-The full run should not start before that path is fixed at its cause, at global route.
+A trial of the same stage with one more setup repair on the platform's figures after both hold repairs resized 3
+cells and cloned 1 (1.2 um of displacement) and read setup +20.0 ps, TNS 0, hold +10.0 ps on the platform's
+figures. That repair is in ``flow/grt_post.tcl`` from acee724. Whether the routed slack of the span-gate paths
+comes back to R09's +30.1 ps is not known until a routed run; R11's own route lost 5 ps from global route.
 
 Next
 ----
 
-Fix the span-gate enable path at global route (a buffer on the enable net or the gate placed by its enable logic),
-judge it there with both hold repairs, then one full run from a clean checkout, which is release 1.1's run. The rise
-in hold buffers at the tree stays open until then.
+Run the global-route stage of acee724 once more (its measured-wire hold report after the last setup repair was
+added after the trial), then one full run from a clean checkout, which is release 1.1's run. The rise in hold
+buffers at the tree stays open until then.

@@ -101,7 +101,8 @@ unclocked spare registers. No release 1.1 view, verdict or tag exists yet. Every
 - Release 1.1 is not signed off. Its first full run (R11) failed on two spare-cell faults, fixed in 24091ae but
   not yet through a full run. On a global-route database of 24091ae (R11b) the 200 spare registers are on the tree
   and sign-off's equivalence, RTL, structure, crossings and gate-level checks pass with no new entry, but setup
-  there read -19.9 ps after both hold repairs, on the span-gate enable path; the full run waits for that fix. R11 also lost 14.7 ps of func setup at SS on the span-gate path that bound R09
+  there read -19.9 ps after both hold repairs, on the span-gate enable path. One more setup repair after them
+  (acee724) read +20.0 ps there in a trial; the routed result is not known. R11 also lost 14.7 ps of func setup at SS on the span-gate path that bound R09
   (+15.4 ps; the ECO's SLVT swaps reached +19.4 ps on a copy at a 35 ps margin), and its tree's hold repair
   inserted 5,621 buffers against R09's 4,269; the causes of both were not found (runs/r11_release). The hold
   margin, the incremental ECO's `[frozen]` figures and the views of release 1.1 wait for that run.
