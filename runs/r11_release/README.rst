@@ -168,6 +168,6 @@ comes back to R09's +30.1 ps is not known until a routed run; R11's own route lo
 Next
 ----
 
-Run the global-route stage of acee724 once more (its measured-wire hold report after the last setup repair was
-added after the trial), then one full run from a clean checkout, which is release 1.1's run. The rise in hold
+The global-route stage of acee724 as committed, run once more on the same build at 8 threads, gave the same
+figures, and hold on the measured-wire figures after the last setup repair read +10.0 ps. Next is one full run from a clean checkout, which is release 1.1's run. The rise in hold
 buffers at the tree stays open until then.
