@@ -28,12 +28,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # Each macro carries its supplies on horizontal M4 stripes. M5 straps across it, at least two for each net, join
 # them to the core grid's M6 straps.
-define_pdn_grid -name window -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 2 2 2}
+# The grid's halo is 1 um above and below a macro, inside the 2 um placement halo, so that the core's M5 straps
+# cross the rail of the last row at each macro edge. With 2 um they stopped short of it, and that rail was fed
+# only from its far ends (43 um apart under the ring macros).
+define_pdn_grid -name window -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 1}
 add_pdn_stripe -grid window -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid window -layers {M4 M5}
 add_pdn_connect -grid window -layers {M5 M6}
 
-define_pdn_grid -name ring -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -name ring -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 1}
 add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid ring -layers {M4 M5}
 add_pdn_connect -grid ring -layers {M5 M6}
