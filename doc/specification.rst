@@ -603,7 +603,9 @@ Power grid and clock
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um for each net, M7 straps every 21.6 um, and an M8 and
 M9 mesh with each net every 10.8 um, on which the block's supply pins lie. No signal routes above M7, so the M8 and
 M9 straps are as dense as the drop needs. At least two M5 straps of each supply net cross every macro and meet its
-M4 stripes. The static drop limit is 3% per rail, 21 mV at the typical corner's 0.7 V where the check runs.
+M4 stripes. The grid keeps 1 um clear above and below each macro, inside the 2 um placement halo, so that the core's
+M5 straps cross the rail of the row next to the macro, and the floorplan check holds the strap vias along every M2
+rail to 12 um apart, a rail's end counting twice. The static drop limit is 3% per rail, 21 mV at the typical corner's 0.7 V where the check runs.
 
 The cluster grid lands on the block through pads above M9. One rail's pads are 40 um apart in x and y, and the
 other rail's are offset by half a pitch in both directions. Each pad is 10 um square, which leaves 10 um between

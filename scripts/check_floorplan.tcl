@@ -312,6 +312,71 @@ foreach inst $macros {
   }
 }
 
+# RAIL FEED
+# Along every M2 rail, the M2-M3 vias of the strap stacks stand at most 12 um apart, and a rail's end counts twice,
+# since it is fed from one side only. The core straps are 5.4 um apart, so only a rail that the straps miss, such as
+# the last row's rail at a macro edge, comes near the bound.
+set rail_bound [expr {12.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach net_name {VDD VSS} {
+  set rails {}
+  set vias_by_y [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend vias_by_y [expr {([$shape yMin] + [$shape yMax]) / 2}] \
+            [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2" && [$shape getDX] > [$shape getDY]} {
+        lappend rails [list [expr {([$shape yMin] + [$shape yMax]) / 2}] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  if {[llength $rails] == 0} {
+    fail "$net_name has no M2 rails"
+  }
+  set unfed 0
+  foreach rail $rails {
+    lassign $rail y left right
+    set xs {}
+    if {[dict exists $vias_by_y $y]} {
+      foreach x [dict get $vias_by_y $y] {
+        if {$x >= $left && $x <= $right} {
+          lappend xs $x
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      set gap [expr {2 * ($right - $left)}]
+      set at $left
+    } else {
+      set xs [lsort -integer $xs]
+      set gap [expr {2 * ([lindex $xs 0] - $left)}]
+      set at $left
+      if {2 * ($right - [lindex $xs end]) > $gap} {
+        set gap [expr {2 * ($right - [lindex $xs end])}]
+        set at [lindex $xs end]
+      }
+      foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        if {$x1 - $x0 > $gap} {
+          set gap [expr {$x1 - $x0}]
+          set at $x0
+        }
+      }
+    }
+    if {$gap > $rail_bound} {
+      incr unfed
+      if {$unfed <= 5} {
+        fail "$net_name rail at y = [format %.3f [microns $y]] um has no strap via for [format %.1f [microns $gap]] um from x = [format %.3f [microns $at]] um"
+      }
+    }
+  }
+  if {$unfed > 5} {
+    fail "[expr {$unfed - 5}] more $net_name rails have strap vias over 12 um apart"
+  }
+}
+
 # SCAN CHAINS
 # Traced through the netlist from each scan_in to its scan_out, and compared with the chain list.
 proc reaches_port {net port {depth 0}} {
