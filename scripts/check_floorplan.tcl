@@ -493,5 +493,5 @@ if {[llength $failures]} {
   puts "[llength $failures] failures"
   exit 1
 }
-puts "PASS floorplan and scan: utilization, outline, macros, keep-outs, pins, layers, 16 chains"
+puts "PASS floorplan and scan: utilization, outline, macros, keep-outs, pins, layers, rail feed, 16 chains"
 exit 0
