@@ -8,12 +8,14 @@
 #     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
 #   - when those swaps leave a fast-corner hold path short of that margin, swaps its launch register and its LVT
 #     data-path cells to RVT, under the same guard (the RVT step below),
+#   - buffers the input pins of each signal net whose slew on the routed wires is within OBAN_ECO_SLEW_MARGIN_PS of
+#     the kit's limit (flow/eco_hold.tcl),
 #   - when OBAN_ECO_HOLD_CHAIN is above 0, buffers every fast-corner hold endpoint still short of that margin,
 #     under the same guard, and routes the buffers incrementally (flow/eco_hold.tcl),
 # and writes the result as 5_route.odb. Registers, latches, clock gates, macros and clock-tree cells are never
-# swapped, except that the RVT step may swap the register that launches a short hold path; latches, clock gates,
-# macros and clock-tree cells are never swapped. Slack still short after the last round is written to the report and
-# the log, and is left for sign-off to judge.
+# swapped, except that the RVT step may swap the register that launches a short hold path. Slack still negative
+# after the last round stops the stage, as does negative slack or a slew over the limit on the wires extracted
+# after it (flow/eco_verify.tcl).
 #
 # The stage and every later one load the RVT views as well (flow/config_eco.mk); the stages before it never see
 # them, so that synthesis, the tree and repair are as before.
@@ -258,7 +260,7 @@ foreach line $buffer_lines {
   puts $out $line
 }
 close $out
-puts "OBAN: [llength $swaps] swaps and [llength $buffers] hold buffers, listed in $report_file"
+puts "OBAN: [llength $swaps] swaps and [llength $buffers] buffers, listed in $report_file"
 
 # A path still short of zero slack is a miss the ECO could not mend: stop, so the flow does not go on as if it had.
 # The database is then kept for analysis as 5_route_short.odb, which no stage reads.

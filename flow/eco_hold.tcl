@@ -35,18 +35,100 @@ proc oban_signal_nets { inst } {
   return $nets
 }
 
+# SLEW
+# A wide net can pass the slew limit at its far pins on the routed wires alone, with a fast driver: run R13's
+# net13007 (95 loads, 15.6 fF of wire) read 330 ps at FF against the kit's 320 ps. The loads above the bound get a
+# buffer of their own, halfway between the driver and their centre.
+set slew_limit [oban_env OBAN_ECO_SLEW_LIMIT_PS 320]
+set slew_bound [expr { $slew_limit - [oban_env OBAN_ECO_SLEW_MARGIN_PS 20] }]
+set slew_buffer [oban_env OBAN_ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]
+proc oban_slew_loads { bound } {
+  set loads [dict create]
+  foreach pin [get_pins *] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $bound } {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if { [$net getSigType] eq "SIGNAL" } {
+        dict lappend loads [$net getName] [list [get_full_name $pin] $slew]
+      }
+    }
+  }
+  return $loads
+}
+set slew_loads [oban_slew_loads $slew_bound]
+
 set hold_ends [oban_hold_ends $hold_margin]
 set buffers {}
 set buffer_lines {}
 set unguarded {}
 
-if { [llength $hold_ends] == 0 || $hold_chain == 0 } {
-  puts "OBAN: [llength $hold_ends] fast-corner hold endpoints short of $hold_margin ps, $hold_chain buffer passes\
-    allowed, routing left as it is"
+if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain == 0) } {
+  puts "OBAN: no pin over $slew_bound ps of slew, [llength $hold_ends] fast-corner hold endpoints short of\
+    $hold_margin ps, $hold_chain buffer passes allowed, routing left as it is"
 } else {
-  puts "OBAN: [llength $hold_ends] fast-corner hold endpoints short of $hold_margin ps, buffering them"
+  puts "OBAN: [dict size $slew_loads] nets with pins over $slew_bound ps of slew, [llength $hold_ends] fast-corner\
+    hold endpoints short of $hold_margin ps, buffering them"
   set started [clock seconds]
   global_route -start_incremental
+
+  # SLEW BUFFERS
+  dict for {net_name loads} $slew_loads {
+    set net [$block findNet $net_name]
+    set driver_x 0
+    set driver_y 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set box [$iterm getBBox]
+        set driver_x [$box xCenter]
+        set driver_y [$box yCenter]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [$box xCenter]
+      set driver_y [$box yCenter]
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    set worst 0
+    foreach load $loads {
+      lassign $load name slew
+      set pin [get_pins $name]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      lappend pins $pin
+      set worst [expr { max($worst, $slew) }]
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr { ($driver_x + $sum_x / $count) / 2 }]] \
+      [ord::dbu_to_microns [expr { ($driver_y + $sum_y / $count) / 2 }]]]
+    set number [expr { [llength $buffers] + 1 }]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location $location \
+      -buffer_name eco_slew_$number -net_name eco_slew_net_$number
+
+    # insert_buffer appends a serial number to both names, which is taken off again.
+    set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $new_net rename eco_slew_net_$number
+    foreach driver [$new_net getITerms] {
+      if { [$driver isOutputSignal] } {
+        [$driver getInst] rename eco_slew_$number
+      }
+    }
+    if { [$block findInst eco_slew_$number] eq "NULL" } {
+      error "OBAN: no slew buffer found on $net_name"
+    }
+    lappend buffers eco_slew_$number
+    lappend buffer_lines [format "slew   %-60s eco_slew_%d, %d loads, worst %.1f ps" $net_name $number $count $worst]
+  }
+  if { [dict size $slew_loads] > 0 } {
+    puts "OBAN: [dict size $slew_loads] slew buffers"
+    set hold_ends [oban_hold_ends $hold_margin]
+  }
 
   # BUFFER CHAINS
   # Each pass puts one more buffer in front of every endpoint still short, next to its pin. The new net has no

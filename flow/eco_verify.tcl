@@ -29,9 +29,39 @@ foreach corner {slow fast} {
     set short 1
   }
 }
+
+# SLEW AFTER THE ECO
+# Any pin over the kit's limit at either corner fails the stage too.
+set slew_limit 320
+if { [info exists ::env(OBAN_ECO_SLEW_LIMIT_PS)] && $::env(OBAN_ECO_SLEW_LIMIT_PS) ne "" } {
+  set slew_limit $::env(OBAN_ECO_SLEW_LIMIT_PS)
+}
+set over 0
+set worst_slew 0
+set worst_pin ""
+foreach pin [get_pins *] {
+  if { [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if { $slew > $slew_limit } {
+    incr over
+  }
+}
+set line [format "OBAN: extracted after the ECO: %d input pins over %s ps of slew, worst %.1f ps at %s" $over \
+  $slew_limit $worst_slew $worst_pin]
+puts $line
+puts $report $line
+if { $over > 0 } {
+  set short 1
+}
 close $report
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
 if { $short } {
-  puts "OBAN: FAIL negative slack on the extracted wires after the ECO"
+  puts "OBAN: FAIL negative slack or a slew over the limit on the extracted wires after the ECO"
   exit 1
 }
