@@ -38,7 +38,7 @@ proc oban_signal_nets { inst } {
 # SLEW
 # A wide net can pass the slew limit at its far pins on the routed wires alone, with a fast driver: run R13's
 # net13007 (95 loads, 15.6 fF of wire) read 330 ps at FF against the kit's 320 ps. The loads above the bound get a
-# buffer of their own, halfway between the driver and their centre.
+# buffer of their own, halfway between the driver and their centre unless a macro lies there.
 set slew_limit [oban_env OBAN_ECO_SLEW_LIMIT_PS 320]
 set slew_bound [expr { $slew_limit - [oban_env OBAN_ECO_SLEW_MARGIN_PS 20] }]
 set slew_buffer [oban_env OBAN_ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]
@@ -75,6 +75,15 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
   global_route -start_incremental
 
   # SLEW BUFFERS
+  set halo [ord::microns_to_dbu 2.5]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
   dict for {net_name loads} $slew_loads {
     set net [$block findNet $net_name]
     set driver_x 0
@@ -105,8 +114,31 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
       set worst [expr { max($worst, $slew) }]
     }
     set count [llength $pins]
-    set location [list [ord::dbu_to_microns [expr { ($driver_x + $sum_x / $count) / 2 }]] \
-      [ord::dbu_to_microns [expr { ($driver_y + $sum_y / $count) / 2 }]]]
+    set centre_x [expr { $sum_x / $count }]
+    set centre_y [expr { $sum_y / $count }]
+
+    # Halfway to the driver, or nearer the loads where that point lies on a macro or its halo
+    set fraction 0.5
+    while { $fraction > 0.0 } {
+      set x [expr { round($centre_x + $fraction * ($driver_x - $centre_x)) }]
+      set y [expr { round($centre_y + $fraction * ($driver_y - $centre_y)) }]
+      set clear 1
+      foreach macro $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        break
+      }
+      set fraction [expr { $fraction - 0.1 }]
+    }
+    if { $fraction <= 0.0 } {
+      set x $centre_x
+      set y $centre_y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set number [expr { [llength $buffers] + 1 }]
     insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location $location \
       -buffer_name eco_slew_$number -net_name eco_slew_net_$number
