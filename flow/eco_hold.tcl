@@ -75,6 +75,34 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
   global_route -start_incremental
 
   # SLEW BUFFERS
+  # Runs of abutting fill cells in each row: row, left and right edge
+  set fill_masters [lmap name $::env(FILL_CELLS) { string trim $name }]
+  set fill_cells {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0 } {
+      set box [$inst getBBox]
+      lappend fill_cells [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+  set fill_runs {}
+  set run ""
+  foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $fill_cells]] {
+    lassign $cell row_y x0 x1
+    if { $run ne "" && [lindex $run 0] == $row_y && [lindex $run 2] == $x0 } {
+      lset run 2 $x1
+    } else {
+      if { $run ne "" } {
+        lappend fill_runs $run
+      }
+      set run $cell
+    }
+  }
+  if { $run ne "" } {
+    lappend fill_runs $run
+  }
+  set taken_runs {}
+  set slew_width [[[ord::get_db] findMaster $slew_buffer] getWidth]
+
   set halo [ord::microns_to_dbu 2.5]
   set macro_boxes {}
   foreach inst [$block getInsts] {
@@ -138,7 +166,27 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
       set x $centre_x
       set y $centre_y
     }
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+    # The buffer takes the left end of the nearest run of fill cells that is wide enough, since every other cell
+    # stays locked and a packed spot leaves the legalizer no site (DPL-0036 on run R13's database).
+    set best ""
+    set best_distance 0
+    foreach run $fill_runs {
+      lassign $run row_y run_x0 run_x1
+      if { $run_x1 - $run_x0 < $slew_width || [lsearch -exact $taken_runs $run] >= 0 } {
+        continue
+      }
+      set distance [expr { abs($run_x0 - $x) + abs($row_y - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $run
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      error "OBAN: no run of fill cells wide enough for a slew buffer on $net_name"
+    }
+    lappend taken_runs $best
+    set location [list [ord::dbu_to_microns [lindex $best 1]] [ord::dbu_to_microns [lindex $best 0]]]
     set number [expr { [llength $buffers] + 1 }]
     insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location $location \
       -buffer_name eco_slew_$number -net_name eco_slew_net_$number
@@ -155,7 +203,9 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
       error "OBAN: no slew buffer found on $net_name"
     }
     lappend buffers eco_slew_$number
-    lappend buffer_lines [format "slew   %-60s eco_slew_%d, %d loads, worst %.1f ps" $net_name $number $count $worst]
+    lappend buffer_lines [format "slew   %-60s eco_slew_%d at %s um, %d loads, worst %.1f ps" $net_name $number \
+      $location $count $worst]
+    puts [lindex $buffer_lines end]
   }
   if { [dict size $slew_loads] > 0 } {
     puts "OBAN: [dict size $slew_loads] slew buffers"
