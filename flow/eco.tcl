@@ -8,8 +8,8 @@
 #     where the cell's slow-corner setup slack keeps OBAN_ECO_SETUP_GUARD_PS,
 #   - when those swaps leave a fast-corner hold path short of that margin, swaps its launch register and its LVT
 #     data-path cells to RVT, under the same guard (the RVT step below),
-#   - buffers the input pins of each signal net whose slew on the routed wires is within OBAN_ECO_SLEW_MARGIN_PS of
-#     the kit's limit (flow/eco_hold.tcl),
+#   - puts the driver of each signal net whose slew on the routed wires is within OBAN_ECO_SLEW_MARGIN_PS of the
+#     kit's limit on SLVT and its loads on RVT, and buffers the loads still within that margin (flow/eco_hold.tcl),
 #   - when OBAN_ECO_HOLD_CHAIN is above 0, buffers every fast-corner hold endpoint still short of that margin,
 #     under the same guard, and routes the buffers incrementally (flow/eco_hold.tcl),
 # and writes the result as 5_route.odb. Registers, latches, clock gates, macros and clock-tree cells are never

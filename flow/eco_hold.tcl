@@ -37,10 +37,13 @@ proc oban_signal_nets { inst } {
 
 # SLEW
 # A wide net can pass the slew limit at its far pins on the routed wires alone, with a fast driver: run R13's
-# net13007 (95 loads, 15.6 fF of wire) read 330 ps at FF against the kit's 320 ps. The loads above the bound get a
-# buffer of their own, halfway between the driver and their centre unless a macro lies there.
+# net13007 (95 loads, 15.6 fF of wire) read 330 ps at FF against the kit's 320 ps. Such a net first gets its driver
+# on SLVT and its loads on RVT, whose inputs take less capacitance, with no wire changed. Loads still above the
+# bound then get a buffer of their own, halfway between the driver and their centre unless a macro lies there.
+# The stage's extraction gave exactly sign-off's slew on that net (330.4 ps), so the margin is small: buffers and
+# their routes are the riskier change on a routed block.
 set slew_limit [oban_env OBAN_ECO_SLEW_LIMIT_PS 320]
-set slew_bound [expr { $slew_limit - [oban_env OBAN_ECO_SLEW_MARGIN_PS 20] }]
+set slew_bound [expr { $slew_limit - [oban_env OBAN_ECO_SLEW_MARGIN_PS 2] }]
 set slew_buffer [oban_env OBAN_ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]
 proc oban_slew_loads { bound } {
   set loads [dict create]
@@ -59,6 +62,26 @@ proc oban_slew_loads { bound } {
   return $loads
 }
 set slew_loads [oban_slew_loads $slew_bound]
+
+# SLEW SWAPS
+if { [dict size $slew_loads] > 0 } {
+  set slew_swaps 0
+  foreach net_name [dict keys $slew_loads] {
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { [get_property $pin direction] eq "output" } {
+        incr slew_swaps [oban_swap $name L SL slew]
+      } elseif { [oban_swap $name L R slew] == 0 } {
+        incr slew_swaps [oban_swap $name SL R slew]
+      }
+    }
+  }
+  oban_update_timing
+  set before [dict size $slew_loads]
+  set slew_loads [oban_slew_loads $slew_bound]
+  puts "OBAN: $before nets with pins over $slew_bound ps of slew, $slew_swaps swaps, [dict size $slew_loads] nets\
+    still over"
+}
 
 set hold_ends [oban_hold_ends $hold_margin]
 set buffers {}
@@ -334,7 +357,7 @@ if { [dict size $slew_loads] == 0 && ([llength $hold_ends] == 0 || $hold_chain =
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set routed [eco_route [lmap net $changed_nets { $net getName }] $drc_report $route_args]
   set hold_minutes [format %.1f [expr { ([clock seconds] - $started) / 60.0 }]]
-  lappend buffer_lines "OBAN: [llength $buffers] hold buffers, $routed nets routed clean with every other wire held,\
+  lappend buffer_lines "OBAN: [llength $buffers] buffers, $routed nets routed clean with every other wire held,\
     $hold_minutes min"
   puts [lindex $buffer_lines end]
 }
