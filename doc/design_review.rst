@@ -99,7 +99,9 @@ First review
        mesh around point feeds. With M8 and M9 straps every 10.8 um and each feed modelled as a 10 um pad, runs R07
        and R09 passed (1.96% on VDD and 1.71% on VSS in R09) with 49 pads a rail, twice the documented landing
        (R08's final netlist failed the workload, so it has no figure). On the documented 28 VDD and 21 VSS pads,
-       run R12 misses on VDD: 3.01%, and 2.17% on VSS, with 49.1 mW of the 77.3 mW workload power in the macros
+       run R12 missed on VDD (3.01%, on the last row's rail under a ring macro, which no strap reached); with the
+       grid's macro halo cut to 1 um above and below, run R13 passes: 2.33% on VDD and 2.17% on VSS, with 49.1 mW of
+       the 78.0 mW workload power in the macros
    * - R11
      - medium
      - Macro clock pins (25 fF, 50 fF for a regfile) hung on leaves after the tree is built raise the leaf slew from

@@ -216,13 +216,12 @@ grid lands on them through pads above M9: one rail's pads 40 um apart in x and y
 pitch in both directions, each pad 10 um square and joined to the M9 strap of its net under it over its whole
 length. Sign-off feeds each rail in that way (``scripts/power_sources.tcl``), at the typical corner's 0.7 V.
 
-On that landing (28 VDD and 21 VSS pads on this die) the block's own static drop in run R12 is 3.01% on VDD
-(21.1 mV, just south of the ring macros) and 2.17% on VSS (15.2 mV, at the window regfile ``u_window.u_ram_w2_hi``),
-with 77.3 mW of workload power at TT. VDD misses the 3% budget before the cluster and chip grids take any share of
-it, so the block's grid must be mended and gives no share yet. Release 1.0's figures (1.96% and 1.71%, R09) were
-measured with twice these pads, a denser landing than the one asked of the chip grid.
+On that landing (28 VDD and 21 VSS pads on this die) the block's own static drop in run R13 is 2.33% on VDD
+(16.3 mV, at the window regfile ``u_window.u_ram_w3_lo``) and 2.17% on VSS (15.2 mV, at ``u_window.u_ram_w2_hi``),
+with 78.0 mW of workload power at TT. The block therefore takes 2.4% of the 3% budget, and the cluster and chip grids
+must keep their drops to the 0.6% left.
 
-The macro power in that figure is 49.1 mW (R12). Sign-off adds the specification's 3 mW per ``fakeregfile_128x64`` and
+The macro power in that figure is 49.1 mW (R13). Sign-off adds the specification's 3 mW per ``fakeregfile_128x64`` and
 6 mW per ``fakeram7_256x256`` (36 mW) to the 13.1 mW that the macros' Liberty charges at the workload's activity,
 so the estimate is conservative.
 

@@ -703,8 +703,9 @@ That leaves about 925 ps for logic and wire between flops. Into a macro pin, the
 * Hold at FF is repaired to 10 ps beyond the 8 ps uncertainty after the tree and at global route, then once more at
   global route on wire figures at 0.8 times the platform's, which track the extraction on short nets, leaving out
   nets with under 60 ps of setup slack. The ECO on the routed block takes every FF hold path to 8 ps with Vt swaps
-  and hold buffers whose nets alone are routed. A net whose routed slew comes within 20 ps of the kit's 320 ps
-  limit has its far pins buffered in the same ECO, since on a wide net the wire alone can pass it. The top times the block flat, where hold inside a block can read
+  and hold buffers whose nets alone are routed. A net whose routed slew comes within 2 ps of the kit's 320 ps
+  limit gets its driver on SLVT and its loads on RVT in the same ECO, since on a wide net the wire alone can pass
+  it, and loads still that close are buffered. The top times the block flat, where hold inside a block can read
   4 to 6 ps worse than in the block alone, so the block's own worst FF hold is held at +6 ps or more.
 * LVT is used for flops and logic, the clock tree's buffers are SLVT, and SLVT elsewhere only where repair needs
   it, at most 32% of cells. The ECO on the routed block may put a short hold path's launch flop and LVT cells on

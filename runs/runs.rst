@@ -211,3 +211,27 @@ the tree in R06). The record of each run is beside this table.
      - 11,981
      - 5,833
      - r12_fabric_reset/README.rst
+   * - R13
+     - 88d01c5 (second AHB mend of a8e333d, grid macro halo 1 um)
+     - make signoff from a clean clone (SIGNOFF FAIL, 27 checks pass; ir only on its pending row, electrical on one
+       net's slew at FF, 330.4 ps)
+     - +26.5 (shift +39.7)
+     - 0
+     - +8.0 (FF, func and shift; +1.1 before the ECO, 69 swaps)
+     - 0
+     - 0
+     - 12,088 with spare cells
+     - 7,083 in the final netlist
+     - r13_rail_feed/README.rst
+   * - R13b
+     - R13's build at c015325 (ECO slew buffers)
+     - ECO and finish again, then sign-off (SIGNOFF FAIL, 28 checks pass; routing and drc on corner spacing at the
+       buffers' routes)
+     - +26.5 (shift +45.4)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 6 corner-spacing violations, 1 DRC marker
+     - 12,089
+     - 7,083
+     - r13_rail_feed/README.rst

@@ -27,35 +27,36 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
 PASS oban_rcd: 30 passed` and all nine own checks pass, port clock among them.
 
 **Current design: not signed off.** Since release 1.0 the block has gained spare cells, an ECO stage that routes
-only the nets it changes and stops on negative slack, stronger macro clock gates, and a mend of the AHB slave, which
-started an access that no master made after a fabric reset seen on two edges only. Sign-off's IR check now feeds the
-block on the documented pad landing (28 VDD and 21 VSS pads, against 49 a rail before). Run R12 (clean clone of
-1e0b424, flow not stopped, `SIGNOFF_RECORD=1 make signoff` at 7b71392, whose changes since 1e0b424 are bench and
-documents only) gives `SIGNOFF FAIL oban_rcd: 28 passed; failed: crossings, ir`, and 8 of 9 own checks pass
-(runs/r12_fabric_reset). The crossings failure is the first AHB mend's use of the reset synchronizer's first stage,
-which can go metastable at the release. The second mend (a8e333d) gives the slave a first stage of
-its own with one load; sign-off's crossings check passes its reset item on that commit's synthesized netlist, but no
-layout run has been made of it. IR drop misses 3% on VDD (3.01%) and stands in `signoff/pending`. Release 1.0 stays as
-tagged (v1.0 at 82b8709). Release 1.1 has no views, verdict or tag. The table gives R12's figures and release 1.0's
-(R09).
+only the nets it changes and stops on negative slack or a slew over the limit, stronger macro clock gates, a mend of
+the AHB slave (which started an access that no master made after a fabric reset seen on two edges only), and a grid
+whose M5 straps reach the rail of the last row at each macro edge. Sign-off's IR check feeds the block on the
+documented pad landing (28 VDD and 21 VSS pads). Run R13 (runs/r13_rail_feed) built the block from a clean clone of
+88d01c5 and passed every sign-off item but two: IR passed at 2.33% on VDD, failing only because its pending row had
+to go, and one wide net read 330.4 ps of slew at FF against 320 ps. In the same checkout at c015325 the ECO buffered
+that net's far pins, and `make signoff` (ECO and finish stages rerun, the rest kept by stamps) gives `SIGNOFF FAIL
+oban_rcd (not signed off): 28 passed; failed: routing, drc`: the buffers' incremental routes left six corner-spacing
+violations on M2 and M3 next to held wires. Own checks pass 8 of 9 (the ninth is sign-off). The ECO now mends such a
+net by Vt swaps first (aa2c48e); that has no sign-off verdict yet. Release 1.0 stays as tagged (v1.0 at 82b8709);
+release 1.1 has no verdict or tag. The table gives R13's figures at c015325 and release 1.0's (R09).
 
-| target (specification) | R12 (not signed off) | R09 (release 1.0) |
+| target (specification) | R13 at c015325 (not signed off) | R09 (release 1.0) |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +16.4 ps func SS, +47.8 ps shift SS; hold +8.0 ps at FF, +15.9 ps TT, +22.7 ps SS | setup +30.1 ps func, +52.3 ps shift; hold +2.3 ps FF, +12.7 ps TT, +19.6 ps SS |
+| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +26.5 ps func SS, +45.4 ps shift SS; hold +8.0 ps at FF, +15.8 ps TT, +29.7 ps SS | setup +30.1 ps func, +52.3 ps shift; hold +2.3 ps FF, +12.7 ps TT, +19.6 ps SS |
 | fabric clock 500 MHz | passes at every corner | passes at every corner |
 | hit acceptance 100% | 100% (bench `test=workload`) | 100% |
 | payload beat acceptance 100% | 100% (bench `test=workload`) | 100% |
 | ring reads per hit (sustained workload) | 0.477 (0.239 bank 0, 0.238 bank 1) | 0.477 |
 | first dispatch beat at most 12 cycles after an uncontended hit | 11 cycles (bench `test=latency`, `make latency`) | 11 cycles |
-| size, planned 75,000 cells (sign-off's bar 112,500) | 76,257 cells at synthesis, 86,577 placed with 1,750 spare cells, taps, fill and buffers | 76,330; 84,428 |
+| size, planned 75,000 cells (sign-off's bar 112,500) | 75,978 cells at synthesis, 88,006 placed with 1,750 spare cells, taps, fill and buffers | 76,330; 84,428 |
 | die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | the same |
 | SLVT at most 32% of cells | passes (own Vt mix check) | 11.8% |
-| port-register skew within 5% of the period | 47.9 ps (limit 55.6 ps) | 40.8 ps |
-| clock-pin slew at most 60 ps | 50.3 ps | 30.3 ps at TT |
-| static IR drop 3% per rail, on the documented pad landing | VDD 3.01% (missed), VSS 2.17%, 77.3 mW at TT | VDD 1.96%, VSS 1.71% on twice the pads |
+| port-register skew within 5% of the period | 39.9 ps (limit 55.6 ps) | 40.8 ps |
+| clock-pin slew at most 60 ps | 29.4 ps | 30.3 ps at TT |
+| slew at most 320 ps (kit) | passes (298.5 ps worst on the ECO's extraction) | passes |
+| static IR drop 3% per rail, on the documented pad landing | VDD 2.33%, VSS 2.17%, 78.0 mW at TT | VDD 1.96%, VSS 1.71% on twice the pads |
 | final netlist equal to the synthesized netlist and the RTL | equal | equal |
-| reset crossings through two-stage synchronizers | failed (first AHB mend) | passes |
-| routing, DRC, LVS, antennas | clean | clean |
+| reset crossings through two-stage synchronizers | passes | passes |
+| routing, DRC, LVS, antennas | 6 corner-spacing violations (M2, M3) and 1 DRC marker (M2.S.6) at the ECO's routes; LVS clean | clean |
 | gate-level simulation from four starts, both netlists | all twelve tests pass | all twelve pass |
 | no 256x64 reference in any flow input or netlist | passes | passes |
 | coverage 90% of lines and branches | 99.8% of lines, 99.7% of branches | 877 of 877 lines, 325 of 325 branches |
@@ -89,6 +90,17 @@ tagged (v1.0 at 82b8709). Release 1.1 has no views, verdict or tag. The table gi
   pins, supply pins, Liberty arcs at both corners, a one-instance wrapper within -25 to +5 ps of the block);
   `make views-check-faults` shows it failing on both bad copies.
 
+- AHB slave after a two-edge fabric reset: the early flags take the release from a first stage of their own, and
+  the bench's fabric reset run and the second four-state run fail before the mend and pass after it. Sign-off's
+  crossings check passes on R13's layout.
+- The ECO stage stops on negative setup or hold slack, and on a slew over 320 ps, on its own figures and on the
+  wires extracted after it (seen failing on copies of R12's and R13's routed databases).
+- Static IR drop on the documented pad landing: R12's 3.01% on VDD came from the last row's rail under ring macro 0,
+  which no strap reached for 43 um. The macro grids keep 1 um clear above and below a macro, the floorplan check
+  holds every rail's strap vias to 12 um apart (it fails on R12's database), and R13 reads 2.33% on VDD and 2.17% on
+  VSS. `signoff/pending` is empty. `runs/r12_fabric_reset/widen_straps.tcl`, a metal trial on R12's routed database
+  (commit 1e0b424's build), stays with that record and is not part of the flow.
+
 ### Open
 
 - Release 1.0's FF hold margin is thin: +2.3 ps on the scan link `u_replay.write_data_b0[29]` to
@@ -98,21 +110,21 @@ tagged (v1.0 at 82b8709). Release 1.1 has no views, verdict or tag. The table gi
   8 ps margin; on a copy of R10's routed block the ECO alone gave +8.0 ps at sign-off with setup unchanged.
 - In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
   view of the kit to its glob, and it stopped. Fixed in 27d3480; it passes on the same build there and at ccd4631.
-- The second AHB mend (reset synchronizer with a first stage of its own for the slave's early flags) has passed the
-  bench, both four-state runs, mutants, coverage and sign-off's crossings check on its synthesized netlist, but no
-  full run. The next full run gives its layout figures.
-- IR drop on the documented pad landing: VDD 3.01% against 3% in R12, so the block no longer keeps to the 2% share
-  that release 1.0's notes gave it. M8 and M9 straps twice as wide gave 2.73% on a copy; the grid mend below M8
-  near the ring macros' south edge is still to be found (runs/r12_fabric_reset).
-- Setup at SS is +16.4 ps in R12 against release 1.0's +30.1 ps (R11's worst path was the span-gate enable path that
-  bound R09; R12's worst path was not read), and more hold buffers are inserted (5,833 in R12's final netlist against
-  4,479). The causes were not found (runs/r11_release, runs/r12_fabric_reset).
+- Routing and DRC after the ECO's slew buffers (R13 at c015325): six corner-spacing violations where the buffers'
+  incremental routes meet held wires, which the router does not report. The ECO now swaps Vt on such a net before it
+  buffers (aa2c48e), which changes no wire; that commit has no sign-off verdict yet. The wide net itself
+  (`net13007`, 95 loads from one BUFx10) would better be split before detailed routing.
+- Setup at SS is +26.5 ps in R13 against release 1.0's +30.1 ps. The worst path in R09, R11, R12 and R13 is a
+  span-gate enable path (`u_window.span_desc` to a `u_scheduler.g_entry[N].u_span_gate.u_icg/ENA`); in R12 it is
+  bound by a NAND2x2 driving 15.4 fF into ENA. The hold repair inserts more buffers with each run (7,083 in R13's final netlist,
+  5,833 in R12's, 4,479 in R09's); the cause was not found (runs/r11_release, runs/r13_rail_feed).
 - The mended slave can still give one cycle of low `ahb_hreadyout` with no transfer if the bus loops the slave's
   own `ahb_hreadyout` back as `ahb_hready` from power-up, with no default slave or reset multiplexer in between
   and the flop powering up low. The interface's bus holds HREADY high in reset, which the benches model.
-- Release 1.1 (spares, incremental ECO, hold margin, macro clock gates) has no views, `make signoff-release` verdict
-  or tag. R12 gives FF hold +8.0 ps in both modes and the ECO's `[frozen]` figures (0 cells added, 0 moved, 0 nets
-  rerouted, 245 resized), but it is not signed off.
+- Release 1.1 (spares, incremental ECO, hold margin, macro clock gates) has no sign-off verdict or tag. On R13's
+  database at c015325, `make views` passes its check, `make views-check-faults` sees all three bad copies fail, and
+  `make flow-macro-clock` reports 18 macro clock pins at 81.0 to 83.9 ps at SS (53 to 55 ps at TT); `make
+  signoff-release` was not run.
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
   clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
@@ -170,12 +182,17 @@ Icarus Verilog, KLayout, ImageMagick's `convert` for the committed pictures, and
 
 ## Runs
 
-runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R10
+runs/runs.rst has one row for each run that decided something, and a record of each beside it. Run R13
+(runs/r13_rail_feed) holds the rail feed mend and the ECO's slew step. Run R10
 (runs/r10_hold_study) rebuilt release 1.0 and holds the hold study, the macro clock slews before their fix and the
 first trial of the incremental ECO. Run R09
 (runs/r09_release) is the signed-off run of release 1.0: the table of R08 to R09 by class, the ECO's RVT step and
 its trial on R08's database, and the release steps. Run R08 (runs/r08_closure) has the clock-pin slew trials and the
 restitch fault; run R07 (runs/r07_closure) the feed-model and scan-order trials.
+
+From a clean clone of adec3e3 with an empty HOME, at the lowest priority beside run R13's flow at 8 threads, `.ci/run`
+passed in 13 minutes (767 s; 5 of 5 steps: function 694 s beside flow through global placement 685 s, early 72 s,
+restitch 2 s, release 4 s).
 
 From a clean clone of ee99f23 with an empty HOME and nothing else running, `.ci/run` passed in 13 minutes (804 s; 5 of
 5 steps: function 713 s beside flow through global placement 716 s, early 78 s, restitch 3 s, release 4 s).
