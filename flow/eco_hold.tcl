@@ -71,8 +71,12 @@ if { [dict size $slew_loads] > 0 } {
       set name [get_full_name [get_cells -of_objects $pin]]
       if { [get_property $pin direction] eq "output" } {
         incr slew_swaps [oban_swap $name L SL slew]
-      } elseif { [oban_swap $name L R slew] == 0 } {
-        incr slew_swaps [oban_swap $name SL R slew]
+      } else {
+        set swapped [oban_swap $name L R slew]
+        if { $swapped == 0 } {
+          set swapped [oban_swap $name SL R slew]
+        }
+        incr slew_swaps $swapped
       }
     }
   }
