@@ -235,3 +235,14 @@ the tree in R06). The record of each run is beside this table.
      - 12,089
      - 7,083
      - r13_rail_feed/README.rst
+   * - R13c
+     - R13's build at aa2c48e (ECO slew step by Vt swaps)
+     - ECO and finish again, then sign-off (SIGNOFF PASS, 30 checks pass; own checks 9 of 9)
+     - +26.5 (shift +39.7)
+     - 0
+     - +8.0 (FF, func and shift; 165 swaps)
+     - 0
+     - 0
+     - 12,088
+     - 7,083
+     - r13_rail_feed/README.rst

@@ -1,12 +1,14 @@
-R13: full run with the rail feed mend and the second AHB slave mend, then a slew ECO on its routed database
-======================================================================================================
+R13: full run with the rail feed mend and the second AHB slave mend, then a slew ECO on its routed database, SIGNOFF PASS
+========================================================================================================================
 
 The flow (``SIGNOFF_RECORD=1 make signoff``, ``JOBS=8``, ``FLOW_CORES=8``) ran from a clean clone of 88d01c5 with an
 empty build folder, 04:07 to 07:12 UTC (11,142 s, not stopped), and its sign-off took 2,047 s. It is the first layout
 of the AHB slave's second reset mend (a8e333d) and of the grid's 1 um macro halo (88d01c5). Sign-off failed on one
-net's slew, so the ECO stage gained a slew step, and the same checkout was moved to c015325, whose changes since
-88d01c5 touch only the ECO scripts, the floorplan check, ``signoff/pending`` and documents. ``make signoff`` there
-kept every stage through detailed route by its stamps, ran the ECO and finish stages again (620 s) and then sign-off.
+net's slew, so the ECO stage gained a slew step, and the same checkout was moved twice: to c015325 (R13b, slew
+buffers) and to aa2c48e (R13c, Vt swaps first). The changes since 88d01c5 touch only the ECO scripts, the floorplan
+check, ``signoff/pending`` and documents. ``SIGNOFF_RECORD=1 make signoff`` there kept every stage through detailed
+route by its stamps, ran the ECO and finish stages again (620 s in R13b, 544 s in R13c) and then sign-off (2,415 s
+and 2,517 s).
 
 Rail feed
 ---------
@@ -53,12 +55,25 @@ the second in a packed spot. The third placed all three::
 
 Setup and hold did not move (setup +26.5 ps at SS, hold +8.0 ps at FF, before and after).
 
+Since those routes broke corner spacing (see the verdict of R13b below), the slew step now puts the net's driver
+on SLVT and its loads on RVT, whose inputs take less capacitance, and buffers only loads still within 2 ps of the
+limit. The margin is small because the stage's extraction gave exactly sign-off's slew on this net. In R13c it
+swapped place13008 to BUFx10_ASAP7_75t_SL and the 95 loads to their RVT twins, changed no wire, and read::
+
+    OBAN: extracted after the ECO: 0 input pins over 320 ps of slew, worst 315.2 ps at _098263_/A2
+
+The other two nets that R13b buffered (314.4 and 304.6 ps) lie outside the 2 ps margin and were left as routed.
+
 Verdict
 -------
 
 At 88d01c5 (R13): ``SIGNOFF FAIL oban_rcd (not signed off): 27 passed; failed: ir, electrical; not applicable:
 lock, antenna, rebuilt, levels, record``. The lock was not compared there, as the checkout had no lock folder beside
 it; it was for the next verdict. Own checks 8 of 9.
+
+At aa2c48e (R13c, Vt swaps): ``SIGNOFF PASS oban_rcd: 30 passed; not applicable: antenna, rebuilt, levels,
+record``. Own checks 9 of 9. ``[frozen]`` against ``5_3_fillcell.odb``: 0 cells added, 0 moved, 0 removed, 165
+resized (69 for hold, 96 for slew), 0 nets rerouted.
 
 At c015325 (R13b, slew buffers): ``SIGNOFF FAIL oban_rcd (not signed off): 28 passed; failed: routing, drc; not
 applicable: antenna, rebuilt, levels, record``. Own checks 8 of 9 (the flow, scan shift, both four-state runs, Vt
@@ -84,10 +99,10 @@ Figures
 
    * - item
      - R12
-     - R13
+     - R13c
    * - setup, func SS; shift SS
      - +16.4; +47.8 ps
-     - +26.5; +45.4 ps
+     - +26.5; +39.7 ps
    * - hold, FF (both modes); TT; SS
      - +8.0; +15.9; +22.7 ps
      - +8.0; +15.8; +29.7 ps
@@ -99,16 +114,16 @@ Figures
      - +26.5 ps; +1.1 ps
    * - ECO
      - 245 swaps, 0 hold buffers
-     - 69 swaps (1 for hold, 68 in the RVT step), 3 slew buffers, 6 nets routed in 2.5 min
+     - 165 swaps (1 for hold, 68 in the RVT step, 96 for slew), no buffer, no wire changed
    * - ``[frozen]`` against ``5_3_fillcell.odb``
      - 0 added, 0 moved, 245 resized, 0 rerouted
-     - 3 added, 0 moved, 69 resized, 6 rerouted (R13b)
+     - 0 added, 0 moved, 165 resized, 0 rerouted
    * - hold buffers in the final netlist
      - 5,833
      - 7,083 (6,557 at the tree)
    * - cells placed; standard-cell area
      - 86,577; 11,981 um2
-     - 88,006 with 1,750 spare cells and 3 slew buffers; 12,089 um2
+     - 88,003 with 1,750 spare cells; 12,088 um2
    * - static IR drop at TT, VDD; VSS; power
      - 3.01%; 2.17%; 77.3 mW
      - 2.33%; 2.17%; 78.0 mW
@@ -117,7 +132,7 @@ Figures
      - 29.4; 83.1; 39.9 ps
    * - routing
      - 599,068 um, 0 DRC
-     - 607,882 um; 6 corner-spacing violations and 1 DRC marker at the ECO's routes (R13b)
+     - 607,917 um, 0 router violations, 0 DRC
 
 The worst setup path at SS in R12 was the span-gate enable path that bound R09 and R11
 (``u_window.span_desc[8]`` to ``u_scheduler.g_entry[3].u_span_gate.u_icg/ENA``), bound by a NAND2x2 that drives
@@ -126,5 +141,6 @@ the tree against 5,621 in R11; the cause was not looked into.
 
 On R13b's database, ``make views`` passed its check, ``make views-check-faults`` saw all three bad copies fail,
 and ``make flow-macro-clock`` reported the 18 macro clock pins at 81.0 to 83.9 ps at SS and 53 to 55 ps at TT (gate
-outputs 107.7 to 110.8 ps at SS). ``make signoff-release`` was not run. The routed picture of R13b is
-``oban_rcd_routed.png``.
+outputs 107.7 to 110.8 ps at SS). On R13c's database ``make views`` had not finished when this record was written. ``make signoff-release`` was not
+run. The routed picture ``oban_rcd_routed.png`` is R13b's; R13c has the same cells and wires and differs only in
+the masters of 96 cells and the three buffers.

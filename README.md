@@ -26,37 +26,40 @@ rebuilt, levels`. Those two commits change only the view, port-clock and manifes
 (runs/r09_release). `make signoff` again at ccd4631 on the same build (every stage kept by its stamp) gives `SIGNOFF
 PASS oban_rcd: 30 passed` and all nine own checks pass, port clock among them.
 
-**Current design: not signed off.** Since release 1.0 the block has gained spare cells, an ECO stage that routes
-only the nets it changes and stops on negative slack or a slew over the limit, stronger macro clock gates, a mend of
-the AHB slave (which started an access that no master made after a fabric reset seen on two edges only), and a grid
-whose M5 straps reach the rail of the last row at each macro edge. Sign-off's IR check feeds the block on the
-documented pad landing (28 VDD and 21 VSS pads). Run R13 (runs/r13_rail_feed) built the block from a clean clone of
-88d01c5 and passed every sign-off item but two: IR passed at 2.33% on VDD, failing only because its pending row had
-to go, and one wide net read 330.4 ps of slew at FF against 320 ps. In the same checkout at c015325 the ECO buffered
-that net's far pins, and `make signoff` (ECO and finish stages rerun, the rest kept by stamps) gives `SIGNOFF FAIL
-oban_rcd (not signed off): 28 passed; failed: routing, drc`: the buffers' incremental routes left six corner-spacing
-violations on M2 and M3 next to held wires. Own checks pass 8 of 9 (the ninth is sign-off). The ECO now mends such a
-net by Vt swaps first (aa2c48e); that has no sign-off verdict yet. Release 1.0 stays as tagged (v1.0 at 82b8709);
-release 1.1 has no verdict or tag. The table gives R13's figures at c015325 and release 1.0's (R09).
+**Current design: signed off (run R13c), not released.** Since release 1.0 the block has gained spare cells, an ECO
+stage that routes only the nets it changes and stops on negative slack or a slew over the limit, stronger macro
+clock gates, a mend of the AHB slave (which started an access that no master made after a fabric reset seen on two
+edges only), and a grid whose M5 straps reach the rail of the last row at each macro edge. Sign-off's IR check feeds
+the block on the documented pad landing (28 VDD and 21 VSS pads). Run R13 (runs/r13_rail_feed) built the block from
+a clean clone of 88d01c5 with an empty build folder, not stopped, and failed sign-off on one wide net's slew at FF
+(330.4 ps against 320 ps) and on the IR pending row, which had nothing left under it. In the same checkout, moved to
+aa2c48e, `SIGNOFF_RECORD=1 make signoff` kept every stage through detailed route by its stamps, ran the ECO stage
+again (the net's driver to SLVT and its 95 loads to RVT, no wire changed) and the finish stage, and gives `SIGNOFF
+PASS oban_rcd: 30 passed; not applicable: antenna, rebuilt, levels, record`, with all nine own checks passing (R13c).
+The commits between 88d01c5 and aa2c48e change only the ECO scripts, the floorplan check, `signoff/pending` and
+documents; 0443a1c after it changes one log line of the ECO stage. `signoff/pending` is empty. An intermediate try
+with slew buffers (R13b, c015325) failed routing and DRC on corner spacing at the buffers' routes. Release 1.0 stays
+as tagged (v1.0 at 82b8709). Release 1.1 has no `make signoff-release` verdict or tag. The table gives R13c's
+figures and release 1.0's (R09).
 
-| target (specification) | R13 at c015325 (not signed off) | R09 (release 1.0) |
+| target (specification) | R13c at aa2c48e (SIGNOFF PASS) | R09 (release 1.0) |
 | --- | --- | --- |
-| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +26.5 ps func SS, +45.4 ps shift SS; hold +8.0 ps at FF, +15.8 ps TT, +29.7 ps SS | setup +30.1 ps func, +52.3 ps shift; hold +2.3 ps FF, +12.7 ps TT, +19.6 ps SS |
+| core clock 900 MHz at SS, setup and hold in both modes at every corner, routed, 5% OCV | setup +26.5 ps func SS, +39.7 ps shift SS; hold +8.0 ps at FF, +15.8 ps TT, +29.7 ps SS | setup +30.1 ps func, +52.3 ps shift; hold +2.3 ps FF, +12.7 ps TT, +19.6 ps SS |
 | fabric clock 500 MHz | passes at every corner | passes at every corner |
 | hit acceptance 100% | 100% (bench `test=workload`) | 100% |
 | payload beat acceptance 100% | 100% (bench `test=workload`) | 100% |
 | ring reads per hit (sustained workload) | 0.477 (0.239 bank 0, 0.238 bank 1) | 0.477 |
 | first dispatch beat at most 12 cycles after an uncontended hit | 11 cycles (bench `test=latency`, `make latency`) | 11 cycles |
-| size, planned 75,000 cells (sign-off's bar 112,500) | 75,978 cells at synthesis, 88,006 placed with 1,750 spare cells, taps, fill and buffers | 76,330; 84,428 |
+| size, planned 75,000 cells (sign-off's bar 112,500) | 75,978 cells at synthesis, 88,003 placed with 1,750 spare cells, taps, fill and buffers | 76,330; 84,428 |
 | die 35,200 to 35,300 um2, twice as wide as tall | 265.68 x 132.84 um (35,293 um2), core 263.52 x 130.68 um | the same |
 | SLVT at most 32% of cells | passes (own Vt mix check) | 11.8% |
 | port-register skew within 5% of the period | 39.9 ps (limit 55.6 ps) | 40.8 ps |
 | clock-pin slew at most 60 ps | 29.4 ps | 30.3 ps at TT |
-| slew at most 320 ps (kit) | passes (298.5 ps worst on the ECO's extraction) | passes |
+| slew at most 320 ps (kit) | passes (315.2 ps worst on the ECO's extraction, `net13007`) | passes |
 | static IR drop 3% per rail, on the documented pad landing | VDD 2.33%, VSS 2.17%, 78.0 mW at TT | VDD 1.96%, VSS 1.71% on twice the pads |
 | final netlist equal to the synthesized netlist and the RTL | equal | equal |
 | reset crossings through two-stage synchronizers | passes | passes |
-| routing, DRC, LVS, antennas | 6 corner-spacing violations (M2, M3) and 1 DRC marker (M2.S.6) at the ECO's routes; LVS clean | clean |
+| routing, DRC, LVS, antennas | clean (the kit has no antenna rules) | clean |
 | gate-level simulation from four starts, both netlists | all twelve tests pass | all twelve pass |
 | no 256x64 reference in any flow input or netlist | passes | passes |
 | coverage 90% of lines and branches | 99.8% of lines, 99.7% of branches | 877 of 877 lines, 325 of 325 branches |
@@ -68,7 +71,7 @@ release 1.1 has no verdict or tag. The table gives R13's figures at c015325 and 
 - The top-level bench (twelve runs) passes on the RTL and on both netlists from four starts, and catches 30 of 30
   mutants and 20 of 20 in control logic; coverage is full and runs in CI.
 - Both Murphi models pass (`make model`, outside CI). Every unit bench and the four-state reset run pass.
-- Sign-off: SIGNOFF PASS in run R09, with nothing pending. Its faults check shows each own check failing on a
+- Sign-off: SIGNOFF PASS in run R09 (release 1.0) and in run R13c (current design), with nothing pending. Its faults check shows each own check failing on a
   planted fault (256x64 abstract in a flow input, two more window stages, a cut scan link, an unreset intake
   counter, the restitch's old end-pin rule).
 - Clock-pin slew: the leaf clock nets are cut by span and load after the tree (`scripts/clock_split.tcl`); 30.3 ps
@@ -110,10 +113,11 @@ release 1.1 has no verdict or tag. The table gives R13's figures at c015325 and 
   8 ps margin; on a copy of R10's routed block the ECO alone gave +8.0 ps at sign-off with setup unchanged.
 - In R09 `make flow-port-clock` failed without a result at 9afc32a. The RVT libraries added a second SIMPLE RVT FF
   view of the kit to its glob, and it stopped. Fixed in 27d3480; it passes on the same build there and at ccd4631.
-- Routing and DRC after the ECO's slew buffers (R13 at c015325): six corner-spacing violations where the buffers'
-  incremental routes meet held wires, which the router does not report. The ECO now swaps Vt on such a net before it
-  buffers (aa2c48e), which changes no wire; that commit has no sign-off verdict yet. The wide net itself
-  (`net13007`, 95 loads from one BUFx10) would better be split before detailed routing.
+- Slew at FF on `net13007` (95 loads from one BUFx10 just under ring macro 0): the ECO's Vt swaps take it from
+  330.4 to 315.2 ps against 320 ps, a thin margin that holds only because the stage's extraction equals sign-off's
+  on this net. The net would better be split before detailed routing. The ECO's buffer path remains for loads still
+  within 2 ps of the limit, and its incremental routes broke corner spacing against held wires in R13b, which the
+  router does not report.
 - Setup at SS is +26.5 ps in R13 against release 1.0's +30.1 ps. The worst path in R09, R11, R12 and R13 is a
   span-gate enable path (`u_window.span_desc` to a `u_scheduler.g_entry[N].u_span_gate.u_icg/ENA`); in R12 it is
   bound by a NAND2x2 driving 15.4 fF into ENA. The hold repair inserts more buffers with each run (7,083 in R13's final netlist,
@@ -121,10 +125,10 @@ release 1.1 has no verdict or tag. The table gives R13's figures at c015325 and 
 - The mended slave can still give one cycle of low `ahb_hreadyout` with no transfer if the bus loops the slave's
   own `ahb_hreadyout` back as `ahb_hready` from power-up, with no default slave or reset multiplexer in between
   and the flop powering up low. The interface's bus holds HREADY high in reset, which the benches model.
-- Release 1.1 (spares, incremental ECO, hold margin, macro clock gates) has no sign-off verdict or tag. On R13's
-  database at c015325, `make views` passes its check, `make views-check-faults` sees all three bad copies fail, and
-  `make flow-macro-clock` reports 18 macro clock pins at 81.0 to 83.9 ps at SS (53 to 55 ps at TT); `make
-  signoff-release` was not run.
+- Release 1.1 (spares, incremental ECO, hold margin, macro clock gates) has no `make signoff-release` verdict or
+  tag. On R13c's database `make views` had not finished when this was written. On R13b's database (same placement and routing,
+  without the swaps), `make views-check-faults` saw all three bad copies fail and `make flow-macro-clock` reported
+  the 18 macro clock pins at 81.0 to 83.9 ps at SS (53 to 55 ps at TT).
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
   clock-to-output tables).
 - One added pipeline stage between hit and dispatch stays within the latency bound (11 of 12 cycles), so the
