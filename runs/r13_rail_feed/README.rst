@@ -141,6 +141,6 @@ the tree against 5,621 in R11; the cause was not looked into.
 
 On R13b's database, ``make views`` passed its check, ``make views-check-faults`` saw all three bad copies fail,
 and ``make flow-macro-clock`` reported the 18 macro clock pins at 81.0 to 83.9 ps at SS and 53 to 55 ps at TT (gate
-outputs 107.7 to 110.8 ps at SS). On R13c's database ``make views`` had not finished when this record was written. ``make signoff-release`` was not
+outputs 107.7 to 110.8 ps at SS). On R13c's database ``make views`` at aa2c48e wrote the hand-off views (its manifest names that commit) and passed its check. ``make signoff-release`` was not
 run. The routed picture ``oban_rcd_routed.png`` is R13b's; R13c has the same cells and wires and differs only in
 the masters of 96 cells and the three buffers.
