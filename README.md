@@ -126,7 +126,7 @@ figures and release 1.0's (R09).
   own `ahb_hreadyout` back as `ahb_hready` from power-up, with no default slave or reset multiplexer in between
   and the flop powering up low. The interface's bus holds HREADY high in reset, which the benches model.
 - Release 1.1 (spares, incremental ECO, hold margin, macro clock gates) has no `make signoff-release` verdict or
-  tag. On R13c's database `make views` at aa2c48e wrote the hand-off views and passed its check (PASS, every item) On R13b's database (same placement and routing,
+  tag. On R13c's database `make views` at aa2c48e wrote the hand-off views and passed its check (PASS, every item). On R13b's database (same placement and routing,
   without the swaps), `make views-check-faults` saw all three bad copies fail and `make flow-macro-clock` reported
   the 18 macro clock pins at 81.0 to 83.9 ps at SS (53 to 55 ps at TT).
 - The fast timing model's output transition tables are those of the late path (flow/views.tcl lowers only the
