@@ -445,7 +445,7 @@ A core reset alone:
   falls until the core domain has left reset, and ignores verdicts and credit returns meanwhile;
 * clears the window, the queue, the tracker, the group and engine counts and every register to its reset value, and
   restarts the write pointer at beat 0 and the epoch at 0;
-* ends every AHB access that needs the core domain with ERROR while it lasts and for at most 12 ``fab_clk`` cycles
+* ends every AHB access that needs the core domain with ERROR while it lasts and for at most 20 ``fab_clk`` cycles
   after ``core_rst_n`` rises. An access that a core reset cuts ends either with ERROR and no effect, or with OKAY
   and its effect.
 

@@ -431,9 +431,15 @@ A core reset alone holds ``hit_ready``, ``pay_ready``, ``dsp_valid`` and ``rpt_v
 ``core_rst_n`` falls and ignores verdicts and credit returns. It clears the window's live bits and bypass, the queue,
 the tracker, the tokens, the group and engine counts and every register, and restarts the write pointer and the
 epoch at 0. An AHB access that needs the core domain meanwhile ends with ERROR, and the bridge never waits on a
-domain in reset. The engines and the prefilter hold spans, credits and ring offsets that are only valid with our
-state, so ``core_rst_n`` is the cluster's core reset, and the prefilter, the engines and our core domain are reset
-together. Credits restart at the reset value of ``ENGINE_CREDIT`` (4).
+domain in reset. Accesses keep ending with ERROR for a while after ``core_rst_n`` rises when a reset cuts one in
+flight: the fabric side gives up on a request only after 12 ``fab_clk`` cycles with ``core_up`` low, so that a
+request raised on a stale ``core_up`` is never served; the core side raises ``core_up`` again only after it has seen
+the request line low for three core cycles past its synchronizer, and the fabric side sees ``core_up`` two edges
+later. That is 14 ``fab_clk`` and 5 ``core_clk`` cycles after the release, about 16.8 ``fab_clk`` cycles at the rated
+clocks, and about 19.3 with one more edge at each of the three synchronizers (``core_up`` falling, the request
+falling, ``core_up`` rising). The engines and the prefilter hold spans, credits and ring offsets that are only valid
+with our state, so ``core_rst_n`` is the cluster's core reset, and the prefilter, the engines and our core domain are
+reset together. Credits restart at the reset value of ``ENGINE_CREDIT`` (4).
 
 A fab reset alone resets the AHB-Lite slave and its side of the bridge, and drives ``ahb_hreadyout`` high and
 ``ahb_hresp`` low. The held address, write flag and data are not reset by it and are reloaded only when a new access
