@@ -37,10 +37,10 @@ aa2c48e, `SIGNOFF_RECORD=1 make signoff` kept every stage through detailed route
 again (the net's driver to SLVT and its 95 loads to RVT, no wire changed) and the finish stage, and gives `SIGNOFF
 PASS oban_rcd: 30 passed; not applicable: antenna, rebuilt, levels, record`, with all nine own checks passing (R13c).
 The commits between 88d01c5 and aa2c48e change only the ECO scripts, the floorplan check, `signoff/pending` and
-documents; 0443a1c after it changes one log line of the ECO stage. `signoff/pending` is empty. An intermediate try
-with slew buffers (R13b, c015325) failed routing and DRC on corner spacing at the buffers' routes. Release 1.0 stays
-as tagged (v1.0 at 82b8709). Release 1.1 has no `make signoff-release` verdict or tag. The table gives R13c's
-figures and release 1.0's (R09).
+documents; after it, 0443a1c changes one log line of the ECO stage and later commits change documents only.
+`signoff/pending` is empty. An intermediate try with slew buffers (R13b, c015325) failed routing and DRC on corner
+spacing at the buffers' routes. Release 1.0 stays as tagged (v1.0 at 82b8709). Release 1.1 has no `make
+signoff-release` verdict or tag. The table gives R13c's figures and release 1.0's (R09).
 
 | target (specification) | R13c at aa2c48e (SIGNOFF PASS) | R09 (release 1.0) |
 | --- | --- | --- |
